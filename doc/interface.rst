@@ -65,7 +65,7 @@ A row load is 160 beats with ``pix_last`` on the 160th. The beat order and the f
 Result stream
 ~~~~~~~~~~~~~
 
-One record per transfer, in PE index order within a pass, passes in collection order. ``res_last`` is high with the last record of each pass. While ``res_ready`` is high and a pass is ready, one record is sent every cycle. The record layout is in the specification (Result collection).
+One record per transfer, in PE index order within a pass, passes in collection order. ``res_last`` is high with the last record of each pass. While ``res_ready`` is high and a pass is ready, one record is sent every cycle, except while the next pass is being collected (about 70 cycles), because the result store has one port and the collect writes take it. The record layout is in the specification (Result collection).
 
 AHB-Lite slave
 --------------
@@ -80,8 +80,7 @@ All registers are in the core domain. Reserved bits read as zero and ignore writ
 ===========  ===============  ======  =============================================================
 Offset       Name             Access  Fields
 ===========  ===============  ======  =============================================================
-0x000        ``CTRL``         RW      [0] START (write 1 to start, reads 0), [1] HALT (write 1 to
-                                      halt, reads 0), [2] ARM, [3] REFILL
+0x000        ``CTRL``         RW      [2] ARM, [3] REFILL
 0x004        ``START_PC``     RW      [7:0] start address
 0x008        ``BANK_REQ``     RW      [PE_ROWS-1:0] requested owner, 1 loader, 0 array
 0x00C        ``BANK_STATUS``  RO      [7:0] owner in effect (1 loader), [15:8] loaded flags
@@ -90,6 +89,7 @@ Offset       Name             Access  Fields
                                       [12:10] complete passes not yet drained
 0x014        ``IRQ_STATUS``   RW1C    [0] SIGNAL, [1] HALTED, [2] FRAME, [3] FULL, [4] LOADED
 0x018        ``IRQ_ENABLE``   RW      same bits as IRQ_STATUS
+0x01C        ``COMMAND``      WO      [0] START, [1] HALT; write 1 to act, reads 0
 0x400-0x7FC  ``PROGRAM``      RW      program store word ``(offset - 0x400) / 4``, while halted
 ===========  ===============  ======  =============================================================
 
@@ -137,18 +137,25 @@ Loader has no granted, unloaded bank               ``pix_ready`` stays low. Beat
 Release request while the loader loads that bank   The row completes first, then the bank is granted to the
                                                    array and the loader stops or moves to its next bank.
 ``PROGRAM`` access against fetch                   Refused with ERROR while RUNNING, decided in the core domain.
-``CTRL.START`` while RUNNING                       Ignored.
+``COMMAND.START`` while RUNNING                    Ignored.
+``COMMAND`` with START and HALT both set           HALT wins, START is ignored.
+Host access in the cycle the armed start happens   The host access is performed first (a ``PROGRAM`` access
+                                                   is served, a new ``START_PC`` is used), and the start
+                                                   follows in the next cycle.
 ``CTRL.ARM`` with a complete load and a running    The start waits until the sequencer halts.
 sequencer
-Collect write and drain read in one cycle          The collect write takes the store; the drain read waits.
+Collect write and drain read in one cycle          The collect write takes the store; the drain pauses while
+                                                   a pass is collected.
 ``COLLECT`` with no free pass slot                 The sequencer waits; ``STATUS.FULL`` shows it.
 Two writes to one register from the host and the   The core event (loader, sequencer) applies after the host
 core in one cycle (``IRQ_STATUS``, ``CTRL.ARM``,   write: an event in the same cycle as a clearing write stays
 ``BANK_REQ``)                                      set, and run after load clears ARM and the BANK_REQ bits
                                                    it hands back.
-``core_rst_n`` asserted during an AHB access       ERROR; later accesses ERROR until the core is ready.
-``hresetn`` asserted during an AHB access          The core completes the access; the response is discarded.
-                                                   The next access waits for the crossing to be idle.
+``core_rst_n`` asserted during an AHB access       ERROR unless already answered; the access may have taken
+                                                   effect. OKAY always means performed.
+``hresetn`` asserted during an AHB access          A toggled request completes in the core; the response is
+                                                   discarded. A write not yet toggled may be lost or carry
+                                                   undefined data. The next access waits for the crossing.
 Access in the first hclk cycle after ``hresetn``   Taken normally.
 rises
 Access in the first hclk cycle after               ERROR until core ready is seen, then normal.

@@ -66,7 +66,9 @@ The loader registers every beat at the pins and writes it into an 8 x 8 array of
 Load order and hand-over
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A load is one row of 160 beats for each bank that is granted to the loader. The loader takes its banks in ascending row order. It starts a row only in a bank that is granted to it, is not yet loaded since its grant, and has no release request. A bank counts as loaded once the last word of a complete row is written. After the 160th beat of its last available bank the loader takes no further beat (``pix_ready`` low) until another bank becomes available. Beats of the next load therefore wait at the port, and a continuous stream can't overwrite windows that have not been searched.
+A load is one row of 160 beats for each bank that is granted to the loader. The loader takes its banks in ascending row order. It starts a row only in a bank that is granted to it, is not yet loaded since its grant, and has no release request. A bank counts as loaded once the 160th beat of its row has been taken with ``pix_last``. The loader stays busy with the bank until the row's last word is written, about 10 cycles later, and a release of the bank waits for that. After the 160th beat of its last available bank the loader takes no further beat (``pix_ready`` low) until another bank becomes available. Beats of the next load therefore wait at the port, and a continuous stream can't overwrite windows that have not been searched.
+
+The host should grant all banks of a load before its first beat. A grant that arrives during a load joins it, and which of the remaining rows it takes depends on when it arrives against the loader's row boundary.
 
 ``pix_ready`` is driven from a register, so the loader decides one cycle ahead whether it can take a beat. It may drop ``pix_ready`` for one cycle at the end of a row when ``pix_valid`` was low in the cycle before. With ``pix_valid`` held high and the banks granted, 8 rows of 160 beats are accepted in 1,280 consecutive cycles.
 
@@ -81,7 +83,7 @@ Framing
 * drops beats up to and including the next beat with ``pix_last`` (for an early ``pix_last`` the drop ends with that same beat),
 * then holds ``pix_ready`` low until the host clears the error.
 
-After the error is cleared, the next beat is the first of a row, written into the lowest available bank (usually the bank whose row was cut).
+Because ``pix_ready`` is registered, one more beat may be taken in the cycle after the beat that ends the drop. That beat is kept, not dropped, and becomes the first beat of the next row. A clear written while the drop is still running takes effect when the drop ends. After the error is cleared, the next beat is the first of a row, written into the lowest available bank (usually the bank whose row was cut).
 
 Refill mode
 ~~~~~~~~~~~
@@ -93,7 +95,7 @@ Bank ownership
 
 Each bank belongs either to the array or to the loader. The host requests an owner for each row in ``BANK_REQ``, and ``BANK_STATUS`` shows the owner in effect. The hand-over waits until the current owner has drained:
 
-* array to loader: the row stops passing array accesses to the bank as soon as the request is seen, and the grant follows two cycles later, when no array access is left in the bank pipeline;
+* array to loader: the row stops passing array accesses to the bank as soon as the request is seen, and the grant follows two cycles later, when no array access is left in the bank pipeline (accesses stopped in these two cycles are dropped as below);
 * loader to array: the grant follows when the loader is not loading that bank, which is at a row boundary with the row's last word written.
 
 A bank therefore never sees accesses from both owners, which an RTL assertion checks. The sequencer keeps running while banks change owner. An array access to a bank that the loader owns is dropped by the row: a read leaves the PE operand registers and register files unchanged, and a write does nothing. A grant to the loader clears the bank's loaded flag.
@@ -123,7 +125,7 @@ I      Issue register (cycle 0), broadcast to all rows.
 R      Row register (cycle 1), one per row.
 =====  ========================================================================
 
-Every sequencer instruction takes one issue slot. ``LOOP``, ``JUMP`` and ``HALT`` have one delay slot: the instruction after them is issued once before the new flow takes effect.
+Every sequencer instruction takes one issue slot. ``LOOP``, ``JUMP`` and ``HALT`` have one delay slot: the instruction after them is issued once before the new flow takes effect. The program store is read only by the fetch stage while the sequencer runs, and by the host only while it is halted.
 
 Hardware loops
 ~~~~~~~~~~~~~~
@@ -150,7 +152,7 @@ Collect sequence
 Start and halt
 ~~~~~~~~~~~~~~
 
-Writing ``CTRL.START`` while halted starts the program at ``START_PC`` with no loop open. ``HALT`` stops fetching after its delay slot and sets the ``HALTED`` interrupt bit. A host halt request (``CTRL.HALT``) takes effect at the next instruction boundary: instructions already fetched are discarded, a collect sequence in progress finishes first, and a ``COLLECT`` still waiting for a slot is abandoned. Neither kind of halt keeps the loop state, so a later start begins afresh. Address registers, steps and the candidate keep their values until changed.
+Writing ``COMMAND.START`` while halted starts the program at ``START_PC`` with no loop open. ``HALT`` stops fetching after its delay slot and sets the ``HALTED`` interrupt bit. A host halt request (``COMMAND.HALT``) takes effect at the next instruction boundary: instructions already fetched are discarded, a collect sequence in progress finishes first, and a ``COLLECT`` still waiting for a slot is abandoned. Neither kind of halt keeps the loop state, so a later start begins afresh. Address registers, steps and the candidate keep their values until changed.
 
 Instruction set
 ---------------
@@ -199,7 +201,7 @@ op     Name        Action in each PE
 
 ``ABSACC`` modifiers:
 
-* ``mod[1:0]``, start: 0 continues (``ACC + D``), 1 starts from the operand register (``OPR + D``, OPR taken as 16-bit unsigned), 2 starts from zero (``D``), 3 starts from the operand register except in the first iteration of loop level 0, where it starts from zero.
+* ``mod[1:0]``, start: 0 continues (``ACC + D``), 1 starts from the operand register (``OPR + D``, OPR taken as 16-bit unsigned), 2 starts from zero (``D``), 3 starts from the operand register except in the first iteration of loop level 0, where it starts from zero. The start value is taken in cycle 2, together with the add, so a read issued one slot before the ``ABSACC`` supplies it.
 * ``mod[2]``, last: the new sum's lower 16 bits are also written into S.
 * ``mod[4:3]``, tracking: 0 never, 1 always, 2 only in the last iteration of loop level 0, 3 never. With last and tracking in effect, the PE compares S with BEST in the next cycle. If S is less than BEST, BEST takes S, MV takes the candidate carried by the instruction, and VALID is set. Ties keep the earlier candidate.
 
@@ -258,6 +260,7 @@ Times count from the issue cycle (cycle 0) of the instruction; "edge n" is the c
 Event                                When
 ===================================  ===============================================
 Operands read (RF, OPR, NEWS, GX..)  cycle 1
+ABSACC start value (OPR) read        cycle 2
 D, GX, GY, NEWS, RF byte writes      edge 2
 ACC of single-cycle ops, S           edge 3
 BEST, MV, VALID after a tracked sum  edge 4
@@ -273,7 +276,7 @@ The operand latency is therefore 3 cycles from issue, within the limit of 4. A N
 
 Program rules that follow from this timing, checked by the reference model's assembler:
 
-* a register-file word loaded by a read at slot *i* can be used by an instruction at slot *i* + 3 or later, and the operand register by one at *i* + 2 or later;
+* a register-file word loaded by a read at slot *i* can be used by an instruction at slot *i* + 3 or later, the operand register as operand A or B by one at *i* + 2 or later, and as the start of an ``ABSACC`` by one at *i* + 1 or later, until the next read lands;
 * a read at slot *i* must not target a register-file word that an instruction at slot *i* + 2 or later still needs from its earlier contents;
 * a ``MULACC`` at slot *i* is followed by no other accumulator operation before slot *i* + 5;
 * S written by a last ``ABSACC`` at slot *i* can be stored by a write at slot *i* + 2 to *i* + 9 of the next sum's last ``ABSACC``;
@@ -291,7 +294,7 @@ Register file use: words 0 to 7 hold the current window row (pixel x in byte x),
 * the partial SAD of each group's candidate, read in the slot before the group starts into the operand register;
 * the completed partial SAD of the previous group, stored from S in the group's second slot.
 
-A0 and A3 address the partial SADs (A3 = A0 - 1, so the first store of each body writes the previous body's last candidate), A1 the window row and A2 the template row. In the first iteration of the outer loop the groups start from zero, and in the last one they track. Each outer iteration adds a preamble (the inner ``LOOP`` and its delay slot, four template reads, four window reads, the first partial read) and two slots after the inner loop for the last store.
+A0 and A3 address the partial SADs (A3 = A0 - 1, so the first store of each body writes the previous body's last candidate), A1 the window row and A2 the template row. They start at 161, 160, 8r and 128 + 4r, step by 9, 9, 8 and 0 at the end of each inner iteration and by -81, -81, -64 and +4 at the end of each outer iteration. In the first iteration of the outer loop the groups start from zero, and in the last one they track. Each outer iteration adds a preamble of 10 slots (four template reads, four reads of window words 0 to 3, the inner ``LOOP``, and the first partial read in its delay slot) and two slots after the inner loop for the last store, so it takes 660 slots.
 
 The search time counts from the cycle after the last accepted beat to the cycle in which every PE's BEST and MV are final:
 
@@ -343,19 +346,19 @@ Bits     Field
 Collect steps
 ~~~~~~~~~~~~~
 
-Byte *b* of a record is bits ``8b+7:8b``. In collect step *s*, the PE in row *k* and column *c* loads its own record byte ``s - 7c - k`` into NEWS if that number lies between 0 and 7, and otherwise takes the NEWS value of its east neighbour (zero beyond column 7). Each row thus delivers one byte per step at its west end, where the reducer receives byte ``(s - k) mod 8`` of PE column ``(s - k) div 8`` for ``0 <= s - k <= 63``. The record of row *k*, column *c* is complete at step ``8c + k + 7``, so exactly one record completes per step from step 7 on and the reducer writes it into the result store in the following cycle. The reducer fills in the pass number. The step-*s* value is in NEWS at edge *s* + 2 after the issue of step *s*.
+Byte *b* of a record is bits ``8b+7:8b``. In collect step *s*, the PE in row *k* and column *c* loads its own record byte ``s - 7c - k`` into NEWS if that number lies between 0 and 7, and otherwise takes the NEWS value of its east neighbour (zero beyond column 7). Each row thus delivers one byte per step at its west end, where the reducer receives byte ``(s - k) mod 8`` of PE column ``(s - k) div 8`` for ``0 <= s - k <= 63``. The record of row *k*, column *c* is complete at step ``8c + k + 7``, so at most one record completes per step (exactly one with 8 rows) and the reducer writes it into the result store in the following cycle. The reducer fills in the pass number. The step-*s* value is in NEWS at edge *s* + 2 after the issue of step *s*.
 
 Result store and drain
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The store holds four pass slots of 64 words. Pass *n* uses slot ``n mod 4``, record of PE index *i* in word ``64 (n mod 4) + i``. The reducer counts free slots (4 after reset). A ``COLLECT`` takes a slot when it starts and waits while none is free, so an undrained pass is never overwritten. When no slot is free, ``STATUS.FULL`` is set and the ``FULL`` interrupt bit is set on that transition.
 
-A pass is drained once all its records are written, oldest pass first, in PE index order. ``res_last`` marks the record of PE index ``8 * PE_ROWS - 1``. The slot is freed when that record has been accepted. The store has one port: a collect write takes it over a drain read in the same cycle. The drain reads into a two-entry skid buffer whose output registers are the ``res_*`` ports, so the stream keeps one record per cycle while ``res_ready`` is high.
+A pass is drained once all its records are written, oldest pass first, in PE index order. ``res_last`` marks the record of PE index ``8 * PE_ROWS - 1``. The slot is freed when that record has been accepted. The store has one port: a collect write takes it over a drain read in the same cycle, so the drain pauses while a pass is collected (about 70 cycles). The drain reads into a two-entry skid buffer whose output registers are the ``res_*`` ports, so the stream keeps one record per cycle while ``res_ready`` is high.
 
 Power-virus program
 -------------------
 
-The power-virus run measures static IR drop under the densest switching. Bank ``PE_ROWS - 1`` is granted to the loader in refill mode and takes one beat per cycle from a continuous stream, while the other banks belong to the array. The program first writes words 160 to 255 of every bank, then runs a one-instruction loop whose instruction issues ``ABSACC`` of bytes 4 and 5 into a continuing sum and a bank read through A0, stepping by one each iteration, into register-file word 2. In the loop every PE switches each cycle, ``PE_ROWS - 1`` banks are read each cycle and the last bank is written each cycle. The program marks the start and the end of the loop with ``SIGNAL``, then collects the sums, which show that every read took place.
+The power-virus run measures static IR drop under the densest switching. Bank ``PE_ROWS - 1`` is granted to the loader in refill mode and takes one beat per cycle from a continuous stream, while the other banks belong to the array. A first program writes words 160 to 255 of every bank before that bank is granted to the loader. A second program then runs a one-instruction loop whose instruction issues ``ABSACC`` of bytes 4 and 5 into a continuing sum and a bank read through A0, stepping by one each iteration, into register-file word 2. In the loop every PE switches each cycle, ``PE_ROWS - 1`` banks are read each cycle and the last bank is written each cycle. The program marks the start and the end of the loop with ``SIGNAL``, then collects the sums, which show that every read took place.
 
 Clocks and resets
 -----------------
@@ -373,7 +376,7 @@ Core reset
 * clears the reducer: a pass being collected or drained is lost, all four slots are free, and the pass number restarts at 0,
 * ends an AHB access to the core that is in flight with an ERROR response, and answers later ones with ERROR until the core is ready again.
 
-SRAM contents are kept. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
+SRAM contents are kept: the chip enables of the SRAMs are gated by the synchronized reset, so no SRAM is written from the cycle the reset is asserted. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
 
 Host reset
 ~~~~~~~~~~
@@ -382,14 +385,15 @@ Host reset
 
 * returns the slave to idle with ``ahb_hreadyout`` high and OKAY, and clears ``irq`` until the next synchronized interrupt level arrives,
 * leaves the crossing's request toggle, held address and held data unchanged, so the core never sees a corrupted or false request,
-* leaves the core running, with all its registers.
+* leaves the core running, with all its registers,
+* leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access that was in flight when ``hresetn`` fell still completes in the core, and its response is discarded. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The request toggle and its held fields are cleared only while the core is also in reset.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The request toggle and its held fields are cleared only while the core is also in reset.
 
 Crossing
 ~~~~~~~~
 
-Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. While in reset, the core's acknowledge level follows the synchronized request level and its held response reads ERROR, so it never answers a request it did not perform, and any request toggled just before the core entered reset completes with ERROR. A core reset is seen on the hclk side within three hclk cycles through the core-ready bit, which also makes accesses answer ERROR while it is low.
+Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. While in reset, the core's acknowledge level follows the synchronized request level and its held response reads ERROR, so it never answers a request it did not perform, and any request toggled just before the core entered reset completes with ERROR. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
 
 Test
 ----

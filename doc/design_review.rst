@@ -1,0 +1,262 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. They worked concrete cases through it and reported faults that they could show. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named as the sign-off bench names them (``test=workload`` and so on). Identifiers O, L and B are ordinary operation, limits and mode changes, and budgets.
+
+First review of the plan
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The host's hand-over between load and search (ownership write, then start, each through the crossing) plus its interrupt latency sits inside the 5,400-cycle limit and ends the search at about 5,459 cycles.
+     - serious
+     - Run after load: the core grants the loaded banks to the array and starts the program when the last word is written.
+     - ``test=workload``, FIGURE search_cycles and the goal bench_search_cycles
+   * - O2
+     - The matching schedule reads the bank about 26 cycles in 72, so the matching program can't be the power-virus load, and the loader stops after 160 beats.
+     - serious
+     - A power-virus program with a bank read every cycle, and a loader refill mode.
+     - ``test=virus``, which is the power workload
+   * - O3
+     - The Harris score can't overlap the search and its sums need 44 bits for Sxx x Syy.
+     - moderate
+     - Harris after the search, sums scaled to 12 bits, 12 x 12 signed multiplier, score clamped at zero in 24 bits.
+     - ``test=workload`` and ``test=ops`` compare every score bit against the model, including saturated and negative cases
+   * - O4
+     - Static IR checked only at the typical corner: at SS a fixed 5 mW bank draws 11% more current against a 10% smaller limit.
+     - moderate
+     - The drop is judged at TT, SS and FF by the same limit.
+     - sign-off ir at each corner (``-D corner=``)
+   * - O5
+     - The template beat order was ambiguous.
+     - minor
+     - Template beats in group order, one beat per feature.
+     - ``test=workload`` with a distinct template per feature
+   * - O6
+     - 1,280 beats are not 1,280 cycles to the last bank write.
+     - minor
+     - The load figure counts accepted beats, and the tail counts against the search.
+     - ``test=workload``, FIGURE load_cycles and the goal bench_load_cycles
+   * - L1
+     - The toggle handshake falls out of step after a reset of one side, replaying a write or seeing a phantom request.
+     - serious
+     - Re-alignment after each reset, ERROR for an access in flight at a core reset, ERROR while the core is not ready.
+     - ``test=core_reset`` and ``test=host_reset`` at both toggle parities
+   * - L2
+     - With ``res_ready`` low through four passes, pass 5 overwrites pass 1.
+     - serious
+     - Free-slot count, ``COLLECT`` waits, FULL status and interrupt, skid buffer before the registered outputs.
+     - ``test=backpressure``
+   * - L3
+     - A load and a program meet on one bank during a hand-over in flight.
+     - serious
+     - Ownership by request and grant, effective only when the owner has drained; RTL assertion on the bank port.
+     - ``test=handover`` and the assertion in ``pea_row``
+   * - L4
+     - Streams can't realign after a core reset at beat 80, an early or late ``pix_last``, or a reset during a drain.
+     - serious
+     - Framing rule with a sticky error, records carry PE index and pass number, a cut pass is lost.
+     - ``test=framing`` and ``test=core_reset``
+   * - L5
+     - A program-store write while the sequencer runs takes the fetch slot.
+     - moderate
+     - Such a write gets ERROR, decided in the core domain.
+     - ``test=ahb_errors``
+   * - L6
+     - A synchronous reset behind registered ports accepts a beat in the cycle the reset starts.
+     - moderate
+     - ``pix_ready`` and ``res_valid`` cleared by the asynchronously asserted reset, clock-gate enables include the reset.
+     - ``test=core_reset``, and the four-state simulation
+   * - L7
+     - Control registers copied across the domains disagree after a reset of one side.
+     - moderate
+     - Every register lives in the core domain only.
+     - ``test=core_reset`` and ``test=host_reset`` read the registers back
+   * - L8
+     - Narrow writes to the program store and undefined sizes and addresses.
+     - minor
+     - ERROR for every access that is not a word at an aligned, mapped address.
+     - ``test=ahb_errors``
+   * - L9
+     - At ``PE_ROWS`` = 6 counts still assumed 8 rows.
+     - minor
+     - Every count follows ``PE_ROWS``.
+     - the project's ``PE_ROWS`` = 6 run (``make rows6``)
+   * - B1
+     - A full-width south band leaves the PE stripes at 62 to 71% after the scan swap.
+     - moderate
+     - A central block about 90 um wide at the south edge, stripe widths for about 55%.
+     - floorplan check of per-stripe density, placement run record
+   * - B2
+     - The 555 ps result-stream budget fails with the stock tree's insertion delay.
+     - moderate
+     - Registered ``res_*`` behind a skid buffer, insertion at most 350 ps.
+     - sign-off port timing, skew script
+   * - B3
+     - The stock tree clocks SRAMs 150 ps before the flip-flops.
+     - moderate
+     - SRAM clock pins detached before the tree and hung on register-tree leaves.
+     - skew script over registers and macro clock pins
+   * - B4
+     - The units add up to about 65,000 cells at 8 rows.
+     - moderate
+     - A cell budget per unit, compared with the first synthesis.
+     - first synthesis record in ``runs/``
+   * - B5
+     - Same fault as O2, found from the budget side.
+     - moderate
+     - As O2.
+     - as O2
+   * - B6
+     - NEWS links over the banks can only cross on M6.
+     - minor
+     - NEWS and the loader bus cross on M6, M6 straps over banks kept sparse.
+     - global-route congestion map
+   * - B7
+     - Same fault as O6.
+     - minor
+     - As O6.
+     - as O6
+
+Second review of the plan
+-------------------------
+
+These cases were found by reading the plan and the requirements. Each was worked into the design and a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A host reset alone clears the held address and data while the core samples them, and the request toggle's return to 0 looks like a new request.
+     - serious
+     - The host reset leaves the request toggle and held fields alone. They clear only while the core is also in reset. After a host reset a new access waits until request and acknowledge match.
+     - ``test=host_reset``
+   * - R2
+     - With a continuous pixel stream the loader never hands the banks over and overwrites windows that were not searched.
+     - serious
+     - A load is one row per granted bank. After the last row the loader takes no beat until a bank is available.
+     - ``test=handover``
+   * - R3
+     - The first AHB access after ``hresetn`` is accepted while the slave is still held in reset by its synchronizer, and is lost.
+     - serious
+     - ``hresetn`` is released synchronously to ``hclk`` and resets the slave directly, so the first access is taken.
+     - ``test=host_reset``
+   * - R4
+     - After an early ``pix_last`` the loader drops the next good row and can hold its bank for ever.
+     - moderate
+     - An early ``pix_last`` ends the drop itself. A framing error clears the incomplete group and cancels run after load. Loading resumes at a row boundary after the host clears the error.
+     - ``test=framing``
+
+Review of the changed plan
+--------------------------
+
+The specification changed the plan in several places (run after load, load order, framing, the crossing's reset rules, the result store). It was reviewed again in the same way, by a reviewer who had only the requirements and the changed specification. The reviewer ran the matching program and the collect rule through small simulations of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The partial SAD read one slot before a group lands in OPR at edge 10, but the group's first ``ABSACC`` at slot 8 read OPR in cycle 9 by the timing table, so it started from a window word. 20 of 20 random windows gave a wrong best match.
+     - serious
+     - The start value of an ``ABSACC`` is taken in cycle 2, with the add. The program rule says so.
+     - the model's hazard checker, ``test=workload``
+   * - C2
+     - A bank counted as loaded only when its last word was written, so with a continuous stream the loader chose the same bank again after beat 160 and overwrote the window about to be searched.
+     - moderate
+     - A bank counts as loaded at its 160th beat, and a release waits until its last word is written.
+     - ``test=handover``, ``test=workload``
+   * - C3
+     - With a registered ``pix_ready``, the beat after an early ``pix_last`` is taken. Dropping it would shift the framing of every later row.
+     - moderate
+     - That beat is kept as the first beat of the next row.
+     - ``test=framing``
+   * - C4
+     - A reset asserted asynchronously but applied synchronously lets an SRAM write go out in the first edge with a reset address, overwriting a word.
+     - moderate
+     - The SRAM chip enables are gated by the synchronized reset.
+     - ``test=core_reset`` (program store and bank contents after a reset during writes)
+   * - C5
+     - A host reset asserted in the first data-phase cycle of a write can split the captured data from the request toggle.
+     - moderate
+     - No logic change. The specification states that such a write may be lost or carry undefined data. An assertion that races an hclk edge can't be shown in an RTL simulation.
+     - none, stated in the interface reference
+   * - C6
+     - The core-ready level has no handshake, so a short core reset is not seen on the hclk side and an access is answered OKAY where the plan said ERROR.
+     - moderate
+     - The outcome is defined by the acknowledge rule: OKAY always means performed, and an ERROR from a core reset may come from an access that took effect.
+     - ``test=core_reset`` with a short reset pulse
+   * - C7
+     - The floorplan derivation was missing, the notch-side stripes would sit near 69% utilization, and ``core_rst_n`` had no edge.
+     - moderate
+     - The floorplan reference derives the outline and stripe widths. Every clock and reset pin is on the south edge.
+     - floorplan check, placement run record
+   * - C8
+     - The drain stalls for about 62 cycles while a pass is collected, against "one record per cycle".
+     - minor
+     - The pause is stated in the interface reference.
+     - ``test=backpressure``
+   * - C9
+     - "Exactly one record per step" is false for 6 or 7 rows.
+     - minor
+     - At most one record per step.
+     - the ``PE_ROWS`` = 6 run
+   * - C10
+     - The power-virus program wrote words 160 to 255 of a bank that the loader owns.
+     - minor
+     - Those words are written by a first program before the bank is granted to the loader.
+     - ``test=virus``
+   * - C11
+     - A host clear of the framing error during the drop was undefined.
+     - minor
+     - The clear takes effect when the drop ends.
+     - ``test=framing``
+   * - C12
+     - Array accesses stopped during the two-cycle hand-over had no stated effect.
+     - minor
+     - They are dropped like accesses to a loader-owned bank.
+     - ``test=handover``
+   * - C13
+     - ``CTRL`` mixed commands with state, so a read-modify-write could set ``ARM`` again after run after load cleared it.
+     - minor
+     - START and HALT moved to a separate write-only ``COMMAND`` register.
+     - ``test=workload``, ``test=ahb_errors``
+   * - C14
+     - The effect of ``hresetn`` on the hclk-side synchronizers was unstated, and a reset core-ready synchronizer would refuse the first access after the reset.
+     - minor
+     - The synchronizers have no reset.
+     - ``test=host_reset``
+   * - C15
+     - A host access in the cycle of the armed start, and START with HALT, had no stated outcome.
+     - minor
+     - The host access is performed first and the start follows. HALT wins over START.
+     - stated in the interface reference
+   * - C16
+     - A grant that arrives during a load changes which bank takes the next row.
+     - minor
+     - The order is stated as timing-dependent, and the host should grant a load's banks before its first beat.
+     - stated in the specification
+   * - C17
+     - The preamble's parts added up to 661 slots, not 660.
+     - minor
+     - The slot order is stated: the first partial read sits in the delay slot of the inner ``LOOP``.
+     - the model's cycle count
