@@ -117,7 +117,7 @@ Access                                                 Response  Effect
 address not a multiple of 4                            ERROR     none
 address not in the map                                 ERROR     none
 ``PROGRAM`` read or write while RUNNING                ERROR     none
-any access while the core is in reset or not ready    ERROR     none
+any access while the core is in reset or not ready     ERROR     none
 access in flight when ``core_rst_n`` is asserted       ERROR     may have taken effect
 =====================================================  ========  =======================
 

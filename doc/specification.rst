@@ -132,7 +132,7 @@ Hardware loops
 
 The sequencer holds three loop levels. ``LOOP count, end`` at address *a* opens a loop whose body runs from ``a + 2`` to ``end`` inclusive, *count* times (0 runs it until the host halts). The body may be one instruction long. When the fetch address equals the end of the innermost loop, the loop either returns to its start or, after its last iteration, closes. If the next outer loop ends at the same address, it iterates or closes in the same cycle. Loop ends therefore cost no cycle. A program must not open a fourth level.
 
-Each fetched instruction carries three loop facts to the decoder: whether the outermost open loop (level 0) is in its first iteration, whether it is in its last iteration, and its iteration number (0, 1, 2, or 3 for any later iteration). Outside any loop, the first and last flags are both set and the iteration number is 0.
+Each fetched instruction carries three loop facts to the decoder (the delay slot of a ``LOOP`` carries those of the enclosing loop): whether the outermost open loop (level 0) is in its first iteration, whether it is in its last iteration, and its iteration number (0, 1, 2, or 3 for any later iteration). Outside any loop, the first and last flags are both set and the iteration number is 0.
 
 Address registers
 ~~~~~~~~~~~~~~~~~
@@ -235,21 +235,21 @@ Processing element
 Registers
 ~~~~~~~~~
 
-========  ======  =============================================================
-Register  Bits    Use
-========  ======  =============================================================
-RF        12x16   register file, words 0 to 11
-OPR       16      operand register, loaded by every bank read of an owned bank
-D         8       registered absolute difference
-ACC       24      accumulator, two's complement
-S         16      last completed sum
-BEST      16      best SAD so far
-MV        8       motion vector of BEST, ``{dy, dx}``
-VALID     1       BEST holds a tracked candidate
-GX, GY    9 each  gradients
-H0-H2     12 each scaled gradient sums
-NEWS      8       NEWS output register, read by the four neighbours
-========  ======  =============================================================
+========  =======  =============================================================
+Register  Bits     Use
+========  =======  =============================================================
+RF        12x16    register file, words 0 to 11
+OPR       16       operand register, loaded by every bank read of an owned bank
+D         8        registered absolute difference
+ACC       24       accumulator, two's complement
+S         16       last completed sum
+BEST      16       best SAD so far
+MV        8        motion vector of BEST, ``{dy, dx}``
+VALID     1        BEST holds a tracked candidate
+GX, GY    9 each   gradients
+H0-H2     12 each  scaled gradient sums
+NEWS      8        NEWS output register, read by the four neighbours
+========  =======  =============================================================
 
 Timing
 ~~~~~~
@@ -262,23 +262,25 @@ Event                                When
 Operands read (RF, OPR, NEWS, GX..)  cycle 1
 ABSACC start value (OPR) read        cycle 2
 D, GX, GY, NEWS, RF byte writes      edge 2
-ACC of single-cycle ops, S           edge 3
+ACC, S, H, BEST of one-cycle ops     edge 3
 BEST, MV, VALID after a tracked sum  edge 4
 Bank address at the SRAM             cycle 1, captured at edge 2
 Read data in OPR                     edge 3
 Read data in the RF word             edge 4
 Write data (S or RF word) sampled    cycle 1
-MULACC operands captured             edge 2
+MULACC operands (GX, GY, H) read     cycle 1, captured at edge 2
+Collect step reads ACC, BEST, MV     cycle 1
 MULACC result in ACC                 edge 7
 ===================================  ===============================================
 
-The operand latency is therefore 3 cycles from issue, within the limit of 4. A NEWS transfer takes one cycle: ``NPUT`` at slot *i* and ``NGET`` at slot *i* + 1 move a byte between neighbours. The accumulate add takes D and ACC in one cycle. Both are held by RTL assertions.
+The one-cycle operations are ``ABSACC``, ``CLRACC``, ``SCALE``, ``SCORE`` and ``BEST``. The operand latency is therefore 3 cycles from issue, within the limit of 4. A NEWS transfer takes one cycle: ``NPUT`` at slot *i* and ``NGET`` at slot *i* + 1 move a byte between neighbours. The accumulate add takes D and ACC in one cycle. Both are held by RTL assertions.
 
 Program rules that follow from this timing, checked by the reference model's assembler:
 
 * a register-file word loaded by a read at slot *i* can be used by an instruction at slot *i* + 3 or later, the operand register as operand A or B by one at *i* + 2 or later, and as the start of an ``ABSACC`` by one at *i* + 1 or later, until the next read lands;
 * a read at slot *i* must not target a register-file word that an instruction at slot *i* + 2 or later still needs from its earlier contents;
 * a ``MULACC`` at slot *i* is followed by no other accumulator operation before slot *i* + 5;
+* H written by ``SCALE`` at slot *i* can be used by a ``MULACC`` at slot *i* + 2 or later;
 * S written by a last ``ABSACC`` at slot *i* can be stored by a write at slot *i* + 2 to *i* + 9 of the next sum's last ``ABSACC``;
 * when a register-file word is written by a byte operation and a bank read at the same edge, the read wins.
 
