@@ -37,7 +37,7 @@ Port               Dir    Bits  Clock       Use
 ``scan_out``       out    16    both        scan chain outputs
 =================  =====  ====  ==========  =============================================
 
-Every output comes from a register. Every stream input goes only into registers.
+Every output comes from a register. Every input is sampled at the next clock edge, by registers (and ``res_ready`` also by the result store's chip enable, so that the drain keeps one record per cycle), and no input reaches an output within a cycle.
 
 Port timing
 ~~~~~~~~~~~

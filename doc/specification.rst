@@ -262,8 +262,8 @@ Event                                When
 Operands read (RF, OPR, NEWS, GX..)  cycle 1
 ABSACC start value (OPR) read        cycle 2
 D, GX, GY, NEWS, RF byte writes      edge 2
-ACC, S, H, BEST of one-cycle ops     edge 3
-BEST, MV, VALID after a tracked sum  edge 4
+ACC, S, H of one-cycle ops           edge 3
+BEST, MV, VALID (tracked sum, BEST)  edge 4
 Bank address at the SRAM             cycle 1, captured at edge 2
 Read data in OPR                     edge 3
 Read data in the RF word             edge 4
@@ -273,7 +273,7 @@ Collect step reads ACC, BEST, MV     cycle 1
 MULACC result in ACC                 edge 7
 ===================================  ===============================================
 
-The one-cycle operations are ``ABSACC``, ``CLRACC``, ``SCALE``, ``SCORE`` and ``BEST``. The operand latency is therefore 3 cycles from issue, within the limit of 4. A NEWS transfer takes one cycle: ``NPUT`` at slot *i* and ``NGET`` at slot *i* + 1 move a byte between neighbours. The accumulate add takes D and ACC in one cycle. Both are held by RTL assertions.
+The one-cycle operations are ``ABSACC``, ``CLRACC``, ``SCALE`` and ``SCORE``. ``BEST`` acts in the same cycle as a tracked compare, so the two apply in program order. The operand latency is therefore 3 cycles from issue, within the limit of 4. A NEWS transfer takes one cycle: ``NPUT`` at slot *i* and ``NGET`` at slot *i* + 1 move a byte between neighbours. The accumulate add takes D and ACC in one cycle. Both are held by RTL assertions.
 
 Program rules that follow from this timing, checked by the reference model's assembler:
 
@@ -281,6 +281,7 @@ Program rules that follow from this timing, checked by the reference model's ass
 * a read at slot *i* must not target a register-file word that an instruction at slot *i* + 2 or later still needs from its earlier contents;
 * a ``MULACC`` at slot *i* is followed by no other accumulator operation before slot *i* + 5;
 * H written by ``SCALE`` at slot *i* can be used by a ``MULACC`` at slot *i* + 2 or later;
+* the first collect step reads ACC, BEST and MV in its cycle 1, so a ``COLLECT`` follows an accumulator operation by at least two slots and a ``MULACC`` by at least six, and a tracked sum or ``BEST`` by at least three;
 * S written by a last ``ABSACC`` at slot *i* can be stored by a write at slot *i* + 2 to *i* + 9 of the next sum's last ``ABSACC``;
 * when a register-file word is written by a byte operation and a bank read at the same edge, the read wins.
 

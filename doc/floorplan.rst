@@ -1,0 +1,108 @@
+Floorplan and power grid
+========================
+
+The block is a rectangle of 1.5:1 with a notch at its northeast corner, a third of the core width wide and a quarter of the core height high, which leaves room for the sensor tier's landing field. The eight row banks stand in one line at mid-height, the two stores lie on their side at the middle of the south edge, and each PE row occupies a north-south stripe beside its bank. The flow derives every size below from the synthesized netlist (``flow/scripts/floorplan.tcl``), and the settings it starts from are in ``flow/settings.tcl``. The figures given here are those of the current full-size synthesis (``PE_ROWS`` = 8).
+
+Outline
+-------
+
+The starting utilization is 52% of the notched core, counting standard cells and macros as synthesized. With a cell area *A*\ :sub:`c` and a macro area *A*\ :sub:`m`, the notched core area is
+
+    *A* = (*A*\ :sub:`c` + *A*\ :sub:`m`) / 0.52.
+
+The notch takes 1/3 x 1/4 = 1/12 of the bounding box, so a core of height *H* and width 1.5 *H* has the area 1.375 *H*\ :sup:`2`, and *H* = sqrt(*A* / 1.375). The height is rounded to the 0.27 um row pitch and the widths to the 0.054 um site. The die is the core with a margin of 1.08 um (four rows) on every side, and the die's notch has the size of the core's notch.
+
+================================  ==================
+Quantity                          Value
+================================  ==================
+Cell area after synthesis         23,261 um\ :sup:`2`
+Macro area (ten SRAMs)            12,289 um\ :sup:`2`
+Notched core area                 68,360 um\ :sup:`2`
+Core                              334.53 x 223.02 um
+Notch (core)                      111.51 x 55.89 um
+Die                               336.69 x 225.18 um
+================================  ==================
+
+Both the die and the core are rectilinear polygons of six corners in the database, so the notch is outside the block and no row is made over it. A routing obstruction on M1 to M9 covers the notch from 0.1 um inside its edges, which keeps the power grid and the router out while the rails of the rows along the notch keep their vias. The placement blockage that the polygon outline reserves over the notch is removed, since global placement charges it against every region.
+
+Macros
+------
+
+================  ===========  =====================================================================
+Macro             Orientation  Place
+================  ===========  =====================================================================
+bank 2k           R0           west half of pair k, pins facing west into stripe 2k
+bank 2k + 1       MY           east half of pair k, backs abutting, pins facing east into stripe 2k + 1
+result store      R270         south edge, east half of the central block, pins facing north
+program store     R270         south edge, west half of the central block, pins facing north
+================  ===========  =====================================================================
+
+The banks are centred on the core's mid-height, and are lowered if their top would come within four rows of the notch. Every macro has a keep-out of 1 um, made by cutting the rows, and its area is left out of the placement regions.
+
+Regions
+-------
+
+Each unit is placed inside a region of its own, found by instance name: the loader strip along the west edge (``u_loader``), the central block at the middle of the south edge (``u_sequencer``, ``u_reducer``, ``u_ahb``, ``u_control``, ``u_core_reset``), and one stripe per row (``gen_row[k]``). A stripe runs from the south edge, or the top of the central block, to the north edge, or the notch. It holds the column beside its bank's pin edge and its half of the bank pair's width above and below the banks. The central block is 90 um wide, and its height follows from its cells at the target density plus the two stores with their keep-outs.
+
+The stripe widths are solved from west to east so that every region holds its cells, after the scan swap, at 55% of its free area. The width left over is shared out as five equal channels: between the loader strip and pair 0, between the bank pairs, and along the east edge. The channels stay free for repair and clock buffers, and they carry the tighter power straps. The stripes under the notch are shorter, so they are wider.
+
+=======  =====================  ===========  ===========================
+Region   x in the die (um)      Free area    Cells after the scan swap
+=======  =====================  ===========  ===========================
+loader   1.08 to 8.69           1,698 um2    933 um2 (54.9%)
+central  123.34 to 213.35       1,458 um2    746 um2 (51.2%)
+row 0    17.60 to 48.65         5,401 um2    2,969 um2 (55.0%)
+row 1    48.65 to 79.70         5,401 um2    2,969 um2 (55.0%)
+row 2    88.61 to 119.72        5,413 um2    2,971 um2 (54.9%)
+row 3    119.72 to 154.76       5,367 um2    2,948 um2 (54.9%)
+row 4    163.67 to 199.48       5,407 um2    2,970 um2 (54.9%)
+row 5    199.48 to 234.90       5,364 um2    2,950 um2 (55.0%)
+row 6    243.81 to 285.01       5,362 um2    2,948 um2 (55.0%)
+row 7    285.01 to 326.21       5,362 um2    2,945 um2 (54.9%)
+=======  =====================  ===========  ===========================
+
+The channels are 8.91 um wide. The central block holds less than its share, since its height is set by the result store lying on its side (16.72 um plus keep-outs) and ten rows above it.
+
+Pins
+----
+
+============================================  ======  ================================  ==========
+Ports                                         Edge    Stretch                           Layers
+============================================  ======  ================================  ==========
+``pix_*``                                     west    middle 80% of the core height     M4, M6
+``hclk``, ``hresetn``, ``ahb_*``, ``irq``     south   west third of the central block   M5, M7
+``core_clk``, ``core_rst_n``, ``scan_*``      south   middle third of the central block M5, M7
+``res_*``                                     south   east third of the central block   M5, M7
+============================================  ======  ================================  ==========
+
+Each group is spread in bus order over its stretch, on tracks, alternating between the two layers of its edge. No pin is placed on the north or east edge, and so none on the two notch edges.
+
+Power grid
+----------
+
+=====  ===========  ========  ===========================================================
+Layer  Direction    Width     Pitch of a VDD and VSS pair
+=====  ===========  ========  ===========================================================
+M1-M2  horizontal   0.018 um  0.54 um, on the cell rails
+M5     vertical     0.12 um   5.4 um, 2.7 um between the bank pairs and in the 20 um west
+                              of the notch; over each store a strap on every second pin
+M6     horizontal   0.288 um  5.4 um, 10.8 um across the bank line, 2.7 um in the 20 um
+                              below the notch
+M7     vertical     0.544 um  10.8 um, 5.4 um between the bank pairs and west of the notch
+M8     horizontal   1.6 um    10 um, aligned to the bump rows
+M9     vertical     1.6 um    10 um, aligned to the bump columns
+=====  ===========  ========  ===========================================================
+
+The banks join the grid through their M4 supply pins where the M5 straps cross them. The stores lie on their side, so their M4 pins run north-south, and M5 straps of their own lie on every second pin of each net. The M6 straps are sparse across the bank line because the NEWS links and the loader's write bus cross the bank pairs on M6. Via arrays between M6 and M9 use a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M9) to keep the cut spacing of the kit's rules.
+
+The VDD and VSS bumps alternate in a checkerboard at a 50 um pitch, centred on the die, with none whose 20 x 20 um landing touches the notch. The M8 and M9 meshes have a 10 um pair pitch with the same phase, so every landing contains two M9 straps and two M8 straps of its own net. A bump feeds its net where those straps cross (four points a bump). ``scripts/bumps.tcl`` writes these feed points from the database into ``signoff/pea.bumps.toml``, which the sign-off configuration includes.
+
+Taps
+----
+
+Tap cells are placed 25 um apart in a checkerboard, and every row segment ends in a tap cell on both sides, including the short rows beside the macros and along the notch. The kit allows 30 um from any cell to a tap of the same well.
+
+Scan
+----
+
+After the power grid, every flip-flop but the two stages of ``pea_reset_sync`` takes its scan twin (``DFFHQNx*`` to ``SDFHx*``, whose only output is QN like the original's). The three flip-flops that ``core_rst_n`` clears asynchronously keep their cell behind an ``AO22x1`` scan multiplexer, since no scan flip-flop has an asynchronous reset. After global placement the flip-flops are stitched into 16 chains by location, in 10 um columns walked north and south in turn. The chain that starts on the hclk flip-flops continues, through a ``DLLx1`` lockup latch clocked by hclk, into the core segment that begins nearest them. No chain ends on the first stage of a synchronizer. Every scan output is the QN of the previous element, so data is inverted at each stage, and ``build/pea/reports/scan_chains.txt`` lists each chain in order for the shift simulation.
