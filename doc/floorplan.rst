@@ -42,26 +42,26 @@ The banks are centred on the core's mid-height, and are lowered if their top wou
 Regions
 -------
 
-Each unit is placed inside a region of its own, found by instance name: the loader strip along the west edge (``u_loader``), the central block at the middle of the south edge (``u_sequencer``, ``u_reducer``, ``u_ahb``, ``u_control``, ``u_core_reset``), and one stripe per row (``gen_row[k]``). A stripe runs from the south edge, or the top of the central block, to the north edge, or the notch. It holds the column beside its bank's pin edge and its half of the bank pair's width above and below the banks. The central block is 90 um wide, and its height follows from its cells at the target density plus the two stores with their keep-outs.
+Each unit is placed inside a region of its own, found by instance name: the loader strip along the west edge (``u_loader``), the central block at the middle of the south edge (``u_sequencer``, ``u_reducer``, ``u_ahb``, ``u_control``, ``u_core_reset``), and one stripe per row (``gen_row[k]``). Every region is one rectangle, because global placement takes a region as its bounding box. A stripe holds the column beside its bank's pin edge and its half of the bank pair's width, and runs from the south edge to the north edge. Where it meets the central block it starts above it, and where it reaches under the notch it ends below it, over its whole width. The central block is 90 um wide, and its height follows from its cells at the target density plus the two stores with their keep-outs. The macros belong to the groups of their regions, since global placement sees only a group's own fixed instances as obstacles.
 
-The stripe widths are solved from west to east so that every region holds its cells, after the scan swap, at 55% of its free area. The width left over is shared out as five equal channels: between the loader strip and pair 0, between the bank pairs, and along the east edge. The channels stay free for repair and clock buffers, and they carry the tighter power straps. The stripes under the notch are shorter, so they are wider.
+The stripe widths are solved from west to east so that every region holds its cells, after the scan swap, at 55% of its free area (the rectangle less its macros and their keep-outs). The width left over is shared out as five equal channels: between the loader strip and pair 0, between the bank pairs, and along the east edge. The channels, and the slivers that the rectangular stripes leave beside the central block and under the notch, stay free for repair and clock buffers and carry the tighter power straps. The stripes that reach under the notch are shorter, so they are wider.
 
-=======  =====================  ===========  ===========================
-Region   x in the die (um)      Free area    Cells after the scan swap
-=======  =====================  ===========  ===========================
-loader   1.08 to 8.69           1,698 um2    933 um2 (54.9%)
-central  123.34 to 213.35       1,458 um2    746 um2 (51.2%)
-row 0    17.60 to 48.65         5,401 um2    2,969 um2 (55.0%)
-row 1    48.65 to 79.70         5,401 um2    2,969 um2 (55.0%)
-row 2    88.61 to 119.72        5,413 um2    2,971 um2 (54.9%)
-row 3    119.72 to 154.76       5,367 um2    2,948 um2 (54.9%)
-row 4    163.67 to 199.48       5,407 um2    2,970 um2 (54.9%)
-row 5    199.48 to 234.90       5,364 um2    2,950 um2 (55.0%)
-row 6    243.81 to 285.01       5,362 um2    2,948 um2 (55.0%)
-row 7    285.01 to 326.21       5,362 um2    2,945 um2 (54.9%)
-=======  =====================  ===========  ===========================
+=======  ===================  ===================  ===========  ===========================
+Region   x in the die (um)    y in the die (um)    Free area    Cells after the scan swap
+=======  ===================  ===================  ===========  ===========================
+loader   1.08 to 8.69         1.08 to 224.10       1,698 um2    933 um2 (54.9%)
+central  123.34 to 213.35     1.08 to 30.51        1,370 um2    746 um2 (54.5%)
+row 0    14.36 to 45.47       1.08 to 224.10       5,413 um2    2,969 um2 (54.8%)
+row 1    45.47 to 76.57       1.08 to 224.10       5,413 um2    2,969 um2 (54.8%)
+row 2    82.24 to 113.35      1.08 to 224.10       5,413 um2    2,971 um2 (54.9%)
+row 3    113.35 to 148.99     30.51 to 224.10      5,376 um2    2,948 um2 (54.8%)
+row 4    154.66 to 190.51     30.51 to 224.10      5,417 um2    2,970 um2 (54.8%)
+row 5    190.51 to 240.62     30.51 to 168.21      5,377 um2    2,950 um2 (54.9%)
+row 6    246.29 to 287.55     1.08 to 168.21       5,371 um2    2,948 um2 (54.9%)
+row 7    287.55 to 328.81     1.08 to 168.21       5,371 um2    2,945 um2 (54.8%)
+=======  ===================  ===================  ===========  ===========================
 
-The channels are 8.91 um wide. The central block holds less than its share, since its height is set by the result store lying on its side (16.72 um plus keep-outs) and ten rows above it.
+The channels are 5.67 um wide.
 
 Pins
 ----

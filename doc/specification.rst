@@ -1,7 +1,7 @@
 Chattahoochee-PEA specification
 ===============================
 
-Chattahoochee-PEA is the feature-tracking processor array of the navigation sensor's logic die. It holds 64 processing elements (PEs) in 8 rows of 8, one 256 x 128 SRAM bank per row, a sequencer that broadcasts one instruction per cycle from a 256 x 32 program store, a window loader fed by the frame buffer over a 128-bit pixel stream, and a result reducer that collects one 64-bit record per PE into a 256 x 64 result store and drains it to the host over a 64-bit result stream. The host controls the block over an AHB-Lite port on its own clock. The block finds corners with a Harris score and tracks them between frames by full-search block matching, as set out in *Digital processor array implementation aspects of a 3D multi-layer vision architecture*, Section III.
+Chattahoochee-PEA is the feature-tracking processor array of the navigation sensor's logic die. It holds 48 processing elements (PEs) in 6 rows of 8, one 256 x 128 SRAM bank per row, a sequencer that broadcasts one instruction per cycle from a 256 x 32 program store, a window loader fed by the frame buffer over a 128-bit pixel stream, and a result reducer that collects one 64-bit record per PE into a 256 x 64 result store and drains it to the host over a 64-bit result stream. The host controls the block over an AHB-Lite port on its own clock. The block finds corners with a Harris score and tracks them between frames by full-search block matching, as set out in *Digital processor array implementation aspects of a 3D multi-layer vision architecture*, Section III.
 
 Ports, registers and the visible protocol rules are in the interface reference (``interface.rst``). This document describes the function, the pipeline and the physical plan. Where a number is given here, the reference model and the testbench use exactly that number.
 
@@ -11,11 +11,30 @@ Parameters
 =============  ==========  =============================================================
 Parameter      Value       Meaning
 =============  ==========  =============================================================
-``PE_ROWS``    8 (6 to 8)  PE rows and row banks. Every count below that follows from 8
-                           rows follows from ``PE_ROWS``.
+``PE_ROWS``    6 (6 to 8)  PE rows and row banks. Every count below that depends on the
+                           number of rows follows from ``PE_ROWS``.
 =============  ==========  =============================================================
 
-A pass handles ``8 * PE_ROWS`` features, one per PE. The PE index of the PE in row *k* and column *c* is ``8k + c``.
+A pass handles ``8 * PE_ROWS`` features, one per PE. The PE index of the PE in row *k* and column *c* is ``8k + c``. The plan allowed 6 to 8 rows, to be set after trial synthesis so that the block comes nearest to its estimate of 52,000 cells. The trial synthesis gave about 2,400 cells per PE with its share of the row, against the 740 of the estimate, and 173,000 cells at 8 rows, so ``PE_ROWS`` is 6 (see Size). The RTL, the model and the testbench also run at 8 rows.
+
+Size
+----
+
+The table gives the synthesized cells per unit (flow synthesis at SS, buffers included) at the two sizes that were synthesized. The run records in ``runs/`` give the details.
+
+==================  ===========  ============  ============
+Unit                Plan, each   8 rows        6 rows
+==================  ===========  ============  ============
+PE                  740          2,404 each    see runs/
+Row pipeline        70           1,075 each
+Loader              2,400        6,051
+Sequencer           1,200        2,170
+Reducer             300          1,557
+Control and AHB     500          1,094
+Total               52,400       173,323
+==================  ===========  ============  ============
+
+Most of a PE is its 381 flip-flops, the register-file write multiplexers, the two 26-way operand multiplexers and the iterative multiplier. The estimate left no room for the register file that the matching schedule needs. At 6 rows the block is still well above 52,000 cells, so the block is built at the smallest size that the plan allows.
 
 Data flow
 ---------
@@ -70,7 +89,7 @@ A load is one row of 160 beats for each bank that is granted to the loader. The 
 
 The host should grant all banks of a load before its first beat. A grant that arrives during a load joins it, and which of the remaining rows it takes depends on when it arrives against the loader's row boundary.
 
-``pix_ready`` is driven from a register, so the loader decides one cycle ahead whether it can take a beat. It may drop ``pix_ready`` for one cycle at the end of a row when ``pix_valid`` was low in the cycle before. With ``pix_valid`` held high and the banks granted, 8 rows of 160 beats are accepted in 1,280 consecutive cycles.
+``pix_ready`` is driven from a register, so the loader decides one cycle ahead whether it can take a beat. It may drop ``pix_ready`` for one cycle at the end of a row when ``pix_valid`` was low in the cycle before. With ``pix_valid`` held high and the banks granted, the 6 rows of 160 beats of a load are accepted in 960 consecutive cycles (1,280 at 8 rows).
 
 Framing
 ~~~~~~~
@@ -301,18 +320,19 @@ A0 and A3 address the partial SADs (A3 = A0 - 1, so the first store of each body
 
 The search time counts from the cycle after the last accepted beat to the cycle in which every PE's BEST and MV are final:
 
-=====================================  =========
-Item                                   Cycles
-=====================================  =========
-Last group's words into the bank       10
-Run-after-load start, fetch to issue   4
-Program set-up (addresses, steps)      16
-8 outer iterations of 660 slots        5,280
-Last tracked sum to BEST               4
-Total                                  5,314
-=====================================  =========
+=============================================  =========
+Item                                           Cycles
+=============================================  =========
+Last group's words into the bank               10
+Run-after-load decision, fetch and decode      3
+Program set-up (address registers, steps)      15
+7 outer iterations of 660 slots                4,620
+Last outer iteration to its last tracked sum   658
+Last tracked sum to BEST                       4
+Total                                          5,310
+=============================================  =========
 
-The limit is 5,400 cycles. The reference model executes the program cycle by cycle and gives the exact count, and the workload bench run measures it.
+The limit is 5,400 cycles. The figures are those of the reference model, which executes the program cycle by cycle. The workload bench run measures the search up to the interrupt that the program raises after it, which adds the synchronizer delay.
 
 Corner score
 ------------
@@ -406,4 +426,4 @@ Sixteen scan chains cover every flip-flop except the reset synchronizer stages, 
 Floorplan and power
 -------------------
 
-The block is a rectangle of about 1.5:1 with a notch at the northeast corner for the sensor tier's landing field. The pixel stream enters on the west edge, and the result stream, AHB port, scan ports and clocks on the south edge. The 8 banks stand in one line at mid-height as four back-to-back pairs, each row of PEs in a north-south stripe beside its bank. The sizes, the power grid and the clock tree are derived in the floorplan reference (``floorplan.rst``).
+The block is a rectangle of about 1.5:1 with a notch at the northeast corner for the sensor tier's landing field. The pixel stream enters on the west edge, and the result stream, AHB port, scan ports and clocks on the south edge. The 6 banks stand in one line at mid-height as three back-to-back pairs, each row of PEs in a north-south stripe beside its bank. The sizes, the power grid and the clock tree are derived in the floorplan reference (``floorplan.rst``).

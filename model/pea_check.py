@@ -401,7 +401,7 @@ def scenarios():
     return failed
 
 
-CASES = ("ops", "passes", "virus", "workload", "workload6")
+CASES = ("ops", "passes", "virus", "workload", "workload8")
 
 
 def check_all(cases):

@@ -24,7 +24,8 @@ SNOP, LOOP, SETAR, SETSTEP, JUMP, HALT, SIGNAL, COLLECT, CAND = range(9)
 BANK_NONE, BANK_READ, BANK_WRITE_S, BANK_WRITE_RF = range(4)
 
 IRQ_SIGNAL, IRQ_HALTED, IRQ_FRAME, IRQ_FULL, IRQ_LOADED = (1, 2, 4, 8, 16)
-CTRL_START, CTRL_HALT, CTRL_ARM, CTRL_REFILL = (1, 2, 4, 8)
+CTRL_ARM, CTRL_REFILL = (4, 8)
+COMMAND_START, COMMAND_HALT = (1, 2)
 
 
 class Instruction:
@@ -616,11 +617,12 @@ class Block:
     # host side
     def write(self, register, value):
         if register == "CTRL":
-            if value & CTRL_HALT and self.sequencer.running:
-                self.sequencer.halt_request = True
             self.arm = bool(value & CTRL_ARM)
             self.refill = bool(value & CTRL_REFILL)
-            if value & CTRL_START and not self.sequencer.running:
+        elif register == "COMMAND":
+            if value & COMMAND_HALT and self.sequencer.running:
+                self.sequencer.halt_request = True
+            elif value & COMMAND_START and not self.sequencer.running:
                 self.start_request = True
         elif register == "START_PC":
             self.start_pc = value & 0xFF
@@ -836,10 +838,6 @@ class Block:
         elif op == SCORE:
             value = np.maximum(signed24(pe.acc), 0)
             self.commit(2, assign, pe.acc, value)
-        elif op == BEST:
-            self.commit(2, assign, pe.best, 0xFFFF)
-            self.commit(2, assign, pe.vector, 0)
-            self.commit(2, assign, pe.valid, 0)
         if i.bank == BANK_READ:
             rows, data = issue.rows, issue.data
             self.commit(1, assign_rows, pe.operand, rows, data)
@@ -847,6 +845,11 @@ class Block:
     def stage_compare(self, issue, t):
         pe = self.pe
         i = issue.instruction
+        # BEST acts in the stage of the tracked compare, so the two keep program order
+        if i.op == BEST:
+            self.commit(2, assign, pe.best, 0xFFFF)
+            self.commit(2, assign, pe.vector, 0)
+            self.commit(2, assign, pe.valid, 0)
         if issue.tracked():
             dx, dy = issue.candidate
             vector = ((dy & 15) << 4) | (dx & 15)
@@ -920,7 +923,7 @@ def run_case(program, beats, meta, rows, res_ready=None, seed=1):
         figures["last_word"] = block.loader.last_word
         figures["start_decision"] = block.start_cycles[-1]
     else:
-        block.write("CTRL", CTRL_START)
+        block.write("COMMAND", COMMAND_START)
         wait(block, lambda: block.sequencer.running, 10, "start")
     wait(block, lambda: not block.sequencer.running, 200000, "halt")
     figures["first_issue"] = block.first_issue
@@ -932,7 +935,7 @@ def run_case(program, beats, meta, rows, res_ready=None, seed=1):
     # repeated passes
     if not meta[9]:
         for _ in range(max(meta[7], 1) - 1):
-            block.write("CTRL", CTRL_START)
+            block.write("COMMAND", COMMAND_START)
             wait(block, lambda: block.sequencer.running, 10, "start")
             wait(block, lambda: not block.sequencer.running, 200000, "halt")
 
@@ -944,7 +947,7 @@ def run_case(program, beats, meta, rows, res_ready=None, seed=1):
         wait(block, lambda: block.owner_loader[rows - 1], 100, "refill grant")
         block.write("START_PC", meta[9])
         signals = len(block.signal_cycles)
-        block.write("CTRL", CTRL_START | CTRL_REFILL)
+        block.write("COMMAND", COMMAND_START)
         wait(block, lambda: block.sequencer.running, 10, "start")
         wait(block, lambda: not block.sequencer.running, 200000, "halt")
         if len(block.signal_cycles) < signals + 2:

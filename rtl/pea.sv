@@ -1,7 +1,7 @@
 module pea
   import pea_pkg::*;
 #(
-  parameter int PE_ROWS = 8
+  parameter int PE_ROWS = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

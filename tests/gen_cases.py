@@ -12,6 +12,9 @@ import pea_check  # noqa: E402
 import pea_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+
+# the design's default size, set by the trial synthesis
+ROWS = 6
 PROGRAMS = ROOT / "model" / "programs"
 
 # features with a planted special case, all below 48 so that PE_ROWS = 6 keeps them
@@ -132,7 +135,7 @@ def workload(name, rows, seed):
     return "search %d, load %d" % (meta[5], meta[6])
 
 
-def virus(rows=8, seed=21):
+def virus(rows=ROWS, seed=21):
     program = build(["virus_prologue.pea", "virus_loop.pea"])
     windows, templates = random_data(rows, seed)
     beats = pea_check.load_beats(windows, templates, rows)
@@ -151,12 +154,13 @@ def virus(rows=8, seed=21):
         raise SystemExit("virus: bank activity in the loop %s" % window)
     meta[6] = figures["load_cycles"]
     meta[10] = end - begin
+    meta.append(1 << (rows - 1))
     write_case("virus", program.image, beats, records, meta)
     return "loop %d cycles, %d bank reads and %d loader write each cycle" % (
         meta[10], rows - 1, 1)
 
 
-def passes(rows=8):
+def passes(rows=ROWS):
     program = build(["passes.pea"])
     meta = [0, 8 * rows, program.symbols["passes"], 0, 0, 0, 0, 5]
     _, records, _ = simulate("passes", program, [], meta, rows,
@@ -165,7 +169,7 @@ def passes(rows=8):
     return "%d records over %d passes" % (len(records), meta[7])
 
 
-def ops(rows=8, seed=31):
+def ops(rows=ROWS, seed=31):
     program = build(["ops.pea"])
     windows, templates = random_data(rows, seed, low=1)
     beats = pea_check.load_beats(windows, templates, rows)
@@ -181,11 +185,11 @@ def ops(rows=8, seed=31):
 
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
-    print("workload   %s" % workload("workload", 8, 11))
+    print("workload   %s" % workload("workload", ROWS, 11))
     print("virus      %s" % virus())
     print("passes     %s" % passes())
     print("ops        %s" % ops())
-    print("workload6  %s" % workload("workload6", 6, 12))
+    print("workload8  %s" % workload("workload8", 8, 12))
     return 0
 
 
