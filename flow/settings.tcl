@@ -1,0 +1,38 @@
+# floorplan
+set core_utilization 0.52
+set aspect_ratio 1.5
+set notch_width_fraction [expr {1.0 / 3.0}]
+set notch_height_fraction 0.25
+set core_margin 1.08
+set region_density 0.55
+set central_block_width 90.0
+set macro_halo 1.0
+set bank_column_min 5.0
+set tap_distance 25.0
+
+# pins
+set west_pin_layers {M4 M6}
+set south_pin_layers {M5 M7}
+set west_pins {pix_*}
+set south_pins {res_* ahb_* irq scan_* core_clk hclk core_rst_n hresetn}
+
+# regions, by instance name
+set central_units {u_sequencer u_reducer u_ahb u_control u_core_reset}
+set loader_units {u_loader}
+
+# scan
+set scan_chains 16
+set scan_balance 0.05
+set scan_excluded {u_core_reset.*}
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_master DLLx1_ASAP7_75t_L
+set scan_mux_master AO22x1_ASAP7_75t_L
+set scan_inverter_master INVx1_ASAP7_75t_L
+
+# routing
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set power_layers {M8 M9}
+
+# power
+set bump_pitch 50.0
+set bump_landing 20.0

@@ -1,0 +1,51 @@
+include = ["signoff/pea.limits.toml", "signoff/pea.bumps.toml"]
+design = "design.json"
+
+[vars]
+power_corner = "TT"
+
+[files]
+synth = "build/pea/1_synth.v"
+odb = "build/pea/final.odb"
+gds = "build/pea/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/pea_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/pea_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# the host reset is released synchronously to hclk, with the AHB budget (interface reference, Port timing)
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 1.1]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, the multiplexers of the asynchronously cleared flops and the chains are added after the floorplan"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "lockup latch between the hclk flops and the core flops of the chain that starts on hclk"
+
+[power]
+mode = "func"
+corner = "$power_corner"
+workload = "test=virus"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
