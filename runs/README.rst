@@ -1,0 +1,15 @@
+Runs
+====
+
+Each row is one flow run at full size. Setup figures are at the SS corner with ideal clocks, scan flip-flops, clock gates, 5% derates and 35 ps of uncertainty, from the flow's own reports. Area is standard-cell area after the stage. Runs before routing have no overflow or DRC figure.
+
+=========  =======  ==================  =========  ===========  ======  ========  =====  ===============
+Run        Rows     Stage reached       WNS (ps)   TNS (ps)     Hold    Overflow  DRC    Cell area (um2)
+=========  =======  ==================  =========  ===========  ======  ========  =====  ===============
+synth-8    8        synthesis           \-         \-           \-      \-        \-     23,174
+place-8    8        global placement    -63.3      -5,342       \-      \-        \-     23,261 (synth)
+synth-6    6        synthesis           \-         \-           \-      \-        \-     17,659
+place-6    6        global placement    +2.1       0            \-      \-        \-     17,659 (synth)
+=========  =======  ==================  =========  ===========  ======  ========  =====  ===============
+
+Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8 and place-6).

@@ -1,0 +1,35 @@
+Placement at 8 and 6 rows
+=========================
+
+Both runs used the flow of commit 0366f45 (``make place``), 4 or 8 threads, on the notched floorplan with one placement region per row stripe. Timing comes from ``build/pea*/reports/global_place_timing.txt`` and ``global_place_paths.txt``, written after global placement and the repair that follows it, with clocks ideal.
+
+place-8
+-------
+
+At 8 rows (173,323 cells) the core is 334.53 x 223.02 um. Global placement ended with the repair at::
+
+    before repair: wns -1190.1 ps, tns -8220149.6 ps
+    after repair: wns -63.3 ps, tns -5342.1 ps
+
+The worst paths all start at a register of a row's operand select and end in a register-file byte of a PE of that row. The select fans out to the 8 PEs of the stripe through 330 ps of buffers (three BUFx16f stages along about 150 um), then the path goes through the 26-way operand multiplexer, the 8-bit subtract, its borrow and the ``PMIN``/``PMAX``/``PSUB`` selection into the register file::
+
+    Startpoint: gen_row[6].u_row.r1_b_select[12]_reg
+    Endpoint: gen_row[6].u_row.gen_pe[5].u_pe.gen_rf[7].value[0]_reg
+       328.94 v wire15553/Y (BUFx16f_ASAP7_75t_R)
+       852.05 v gen_row[6].u_row.gen_pe[5].u_pe.borrow_INVx2_ASAP7_75t_L_Y/Y
+      1115.31   data arrival time
+       -63.26   slack (VIOLATED)
+
+place-6
+-------
+
+At 6 rows (133,000 cells) the die is 294.57 x 197.10 um with a notch of 97.47 x 48.87 um, 52.0% utilization at the floorplan and 57.2% after the scan swap and repair buffers (``scripts/check_floorplan.tcl``). Every stripe sits between 55.8% and 56.0%. The same repair now closes::
+
+    before repair: wns -794.8 ps, tns -5994829.8 ps
+    after repair: wns 2.1 ps, tns 0.0 ps
+
+The worst path is of the same kind (``gen_row[4].u_row.r1_b_select[2]_reg`` to ``gen_pe[6].u_pe.gen_rf[23].value[1]_reg``, 295 ps of select buffering, 2.12 ps of slack). It is the path to shorten first in the RTL, for example by registering the operand selects once for each half of a row or by sending them binary-coded and decoding them in each PE, because the clock tree's skew and the routed wires will take more than 2 ps.
+
+Scan stitching made 16 chains of 1,380 or 1,381 flip-flops (0.07% apart), with the 133 hclk flip-flops at the head of chain 8 behind one ``DLLx1`` lockup latch. Early sign-off on this database (``signoff run --early``) passed lock, placement (taps), exceptions and constrained, and failed sdc only on ``hresetn``, which had no port entry. The configuration now gives ``hresetn`` the AHB input budget.
+
+Detailed placement (``detail_place.tcl``, legalization with a 100 um displacement limit inside the stripes) had not finished after 45 minutes on one thread, in two runs at once. Its timing is not measured, and ``placed.png`` shows the database after global placement and scan stitching. The picture shows the three bank pairs at mid-height, the stripes beside them, the loader strip on the west edge, the central block with both stores on the south edge, and the empty notch at the northeast corner.

@@ -4,33 +4,33 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Placed layout, run place-6](runs/place6/placed.png)
 
-The design is **not signed off**. It has been taken through detailed placement. Clock tree, routing, GDS, power, IR drop and the full sign-off run are still to come, and the targets that need them are open below.
+The design is **not signed off**. It has been taken through global placement and scan stitching; detailed placement did not finish in its first run. Clock tree, routing, GDS, power, IR drop and the full sign-off run are still to come, and the targets that need them are open below.
 
 ## Targets
 
-| Target (requirements) | Limit | Measured | Run | Status |
+| Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | PLACE_WNS | place-6 | PLACE_STATUS |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +2.1 ps slack after global placement, ideal clocks | place-6, 0366f45 | open: not routed |
 | Hold at FF | 0 ps | not measured (no clock tree) | | open |
-| Fabric clock, asynchronous | 2.5 ns | met in the same timing run | place-6 | placed, ideal clocks |
-| Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6 | constrained |
-| Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6 | constrained |
-| AHB and interrupt budget | 1.1 ns | constrained; early sign-off sdc | early-6 | constrained |
-| Modes | func, shift at 100 MHz | both SDCs read by early sign-off | early-6 | constrained |
-| Full scan | 16 chains within 5% | 16 chains, 1,380 or 1,381 flops, 0.07% | place-6 | met |
+| Fabric clock, asynchronous | 2.5 ns | met in the same timing run | place-6, 0366f45 | open: not routed |
+| Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
+| Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
+| AHB and interrupt budget | 1.1 ns | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
+| Modes | func, shift at 100 MHz | both SDCs read by early sign-off | early-6, 0366f45 | constrained |
+| Full scan | 16 chains within 5% | 16 chains, 1,380 or 1,381 flops, 0.07% | place-6, 0366f45 | met |
 | Clock gating throughout | every enabled group | 459 clock gates at 8 rows; share not yet measured | | open |
 | Skew in the core domain | 80 ps | not measured (no clock tree) | | open |
-| SLVT share of cells | at most 28% | 22.9% after synthesis | synth-6 | met at synthesis |
-| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 294.57 x 197.10 um die, notch 97.47 x 48.87 um | place-6 | met |
-| Starting utilization | 52% | 52.0% | place-6 | met |
-| Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl | place-6 | met |
+| SLVT share of cells | at most 28% | 22.9% after synthesis | synth-6, e8794b1 | met at synthesis |
+| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 294.57 x 197.10 um die, notch 97.47 x 48.87 um | place-6, 0366f45 | met |
+| Starting utilization | 52% | 52.0% | place-6, 0366f45 | met |
+| Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl | place-6, 0366f45 | met |
 | Layers | M1-M7 signal, M8-M9 power | set in the flow; not routed yet | | open |
 | Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | not measured (no routed database) | | open |
-| Operand latency | within 4 cycles | 3 cycles, RTL assertion | bench | met |
-| NEWS transfer, accumulate add | one cycle | RTL assertions | bench | met |
-| Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | bench, rows8 | met |
-| Search after the load | 5,400 cycles | 5,315 (to the interrupt), model 5,310 | bench | met |
-| Size | about 52,000 cells (estimate) | 133,000 cells at PE_ROWS = 6 | synth-6 | missed, see runs/sizing.rst |
+| Operand latency | within 4 cycles | 3 cycles, RTL assertion | sign-off bench, 7e298f9 | met |
+| NEWS transfer, accumulate add | one cycle | RTL assertions | sign-off bench, 7e298f9 | met |
+| Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | sign-off bench and rows8, 7e298f9 | met |
+| Search after the load | 5,400 cycles | 5,315 (to the interrupt), model 5,310 | sign-off bench, 7e298f9 | met |
+| Size | about 52,000 cells (estimate) | 133,000 cells at PE_ROWS = 6 | synth-6, e8794b1 | missed, see runs/sizing.rst |
 
 Runs are described in `runs/`. Figures rest on the typical-only Liberty views of the fakeram macros, so SRAM timing and power figures are estimates.
 
