@@ -32,4 +32,4 @@ The worst path is of the same kind (``gen_row[4].u_row.r1_b_select[2]_reg`` to `
 
 Scan stitching made 16 chains of 1,380 or 1,381 flip-flops (0.07% apart), with the 133 hclk flip-flops at the head of chain 8 behind one ``DLLx1`` lockup latch. Early sign-off on this database (``signoff run --early``) passed lock, placement (taps), exceptions and constrained, and failed sdc only on ``hresetn``, which had no port entry. The configuration now gives ``hresetn`` the AHB input budget.
 
-Detailed placement (``detail_place.tcl``, legalization with a 100 um displacement limit inside the stripes) had not finished after 45 minutes on one thread, in two runs at once. Its timing is not measured, and ``placed.png`` shows the database after global placement and scan stitching. The picture shows the three bank pairs at mid-height, the stripes beside them, the loader strip on the west edge, the central block with both stores on the south edge, and the empty notch at the northeast corner.
+Detailed placement (``detail_place.tcl``, legalization with a 100 um displacement limit inside the stripes) was stopped after 75 minutes without an end, and a separate try that removed the groups and used the default displacement limit was stopped after 20 minutes. After global placement, 315 cells (mostly repair buffers on long wires) lie over the banks, and the legalizer spends its time moving them. Its timing is not measured, and ``placed.png`` shows the database after global placement and scan stitching. The next run should keep repair buffers out of the macro areas (a placement blockage over each macro and its keep-out while repairing) before legalizing. The picture shows the three bank pairs at mid-height, the stripes beside them, the loader strip on the west edge, the central block with both stores on the south edge, and the empty notch at the northeast corner.

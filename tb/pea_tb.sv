@@ -28,9 +28,7 @@ module pea_tb;
   localparam logic [31:0] COMMAND_HALT = 32'h2;
 
   localparam logic [31:0] STATUS_RUNNING = 32'h1;
-  localparam logic [31:0] STATUS_LOADER_BUSY = 32'h2;
   localparam logic [31:0] STATUS_FRAME_ERROR = 32'h4;
-  localparam logic [31:0] STATUS_FULL = 32'h8;
   localparam logic [31:0] STATUS_RESET = 32'h40;
   localparam logic [31:0] CTRL_MASK = 32'hC;
 
@@ -118,7 +116,6 @@ module pea_tb;
   string test_name;
   int errors;
   int core_cycle;
-  int hclk_cycle;
   int cycle_limit;
   real core_period;
   real core_half;
@@ -178,22 +175,13 @@ module pea_tb;
   logic [128:0] case_pixels [0:8191];
   logic [63:0] case_records [0:255];
   logic [31:0] case_meta [0:15];
-  string case_name;
 
+  // a missing or short file only warns, so every array is filled first with values that no case holds
   task automatic read_case(input string name);
     string directory;
-    string files [4];
-    int handle;
     directory = {"tests/cases/", name, "/"};
-    files = '{"program.hex", "pixels.hex", "records.hex", "meta.hex"};
-    foreach (files[i]) begin
-      handle = $fopen({directory, files[i]}, "r");
-      if (handle == 0)
-        fatal({"missing case file ", directory, files[i]});
-      $fclose(handle);
-    end
     for (int i = 0; i < 256; i++) begin
-      case_program[i] = 32'd0;
+      case_program[i] = '1;
       case_records[i] = '1;
     end
     for (int i = 0; i < 8192; i++)
@@ -203,6 +191,12 @@ module pea_tb;
     $readmemh({directory, "meta.hex"}, case_meta);
     $readmemh({directory, "program.hex"}, case_program);
     $readmemh({directory, "records.hex"}, case_records);
+    for (int i = 0; i < 16; i++)
+      if (case_meta[i] == '1)
+        fatal({"missing or short meta.hex in ", directory});
+    for (int i = 0; i < 256; i++)
+      if (case_program[i] == '1)
+        fatal({"missing or short program.hex in ", directory});
     if (case_meta[0] > 8192 || case_meta[1] > 256 || case_meta[1] == 0)
       fatal({"case meta out of range in ", directory});
     if (case_meta[1] != features)
@@ -215,7 +209,6 @@ module pea_tb;
     for (int i = 0; i < case_meta[0]; i++)
       if (case_pixels[i][128] != ((i % ROW_BEATS) == ROW_BEATS - 1))
         fatal($sformatf("case %s: beat %0d breaks the row framing", name, i));
-    case_name = name;
     note($sformatf("case %s: %0d beats, %0d records, start %0d", name, case_meta[0], case_meta[1], case_meta[2]));
   endtask
 
@@ -296,7 +289,6 @@ module pea_tb;
   int reset_samples;
   int irq_rise_cycle;
   real irq_rise_time;
-  int irq_rises;
 
   always begin
     @(negedge core_clk);
@@ -357,7 +349,6 @@ module pea_tb;
     if (irq && !prev_irq) begin
       irq_rise_cycle = core_cycle;
       irq_rise_time = $realtime;
-      irq_rises++;
     end
     prev_irq = irq;
 
@@ -374,7 +365,6 @@ module pea_tb;
   always begin
     @(negedge hclk);
     #(HCLK_PERIOD / 2.0 - LEAD);
-    hclk_cycle++;
     if (!hresetn) begin
       if (host_reset_edges > 0) begin
         if (!ahb_hreadyout || ahb_hresp)
@@ -627,7 +617,6 @@ module pea_tb;
   endtask
 
   int inflight_response;
-  logic [31:0] inflight_rdata;
 
   // returns in the given data-phase cycle of the access, while it waits
   task automatic start_inflight(input logic write, input logic [11:0] address, input logic [31:0] value,
@@ -639,7 +628,6 @@ module pea_tb;
         logic [31:0] rdata;
         int response;
         ahb_transfer(write, address, SIZE_WORD, value, 1'b0, rdata, response);
-        inflight_rdata = rdata;
         inflight_response = response;
       end
     join_none
@@ -764,7 +752,6 @@ module pea_tb;
     start_case_load();
     base = pix_count;
     pix_first_cycle = -1;
-    irq_rises = 0;
     pix_push_case(0, case_meta[0]);
     wait_beats(base + case_meta[0], 4 * load_beats);
     load_cycles = pix_last_cycle - pix_first_cycle + 1;
@@ -857,7 +844,6 @@ module pea_tb;
     expect_case();
     reg_write(REG_START_PC, case_meta[9]);
     reg_write(REG_IRQ_ENABLE, IRQ_SIGNAL);
-    irq_rises = 0;
     reg_write(REG_COMMAND, COMMAND_START);
     wait_irq(1'b1, 2000, "first SIGNAL");
     first_rise = irq_rise_cycle;
@@ -946,6 +932,8 @@ module pea_tb;
 
   task automatic run_core_reset;
     int base;
+    logic [31:0] value;
+    logic [31:0] written;
     cycle_limit = 60000;
     read_case("workload");
     write_program();
@@ -979,19 +967,58 @@ module pea_tb;
     if (res_count != base)
       fail("records of a cut pass drained after core reset");
 
-    // a new pass numbers from zero
-    read_case("passes");
-    write_program();
+    // reset while the program writes its partial sums; the windows must survive it
     res_mode = READY_HIGH;
+    reg_write(REG_START_PC, case_meta[2]);
+    reg_write(REG_COMMAND, COMMAND_START);
+    idle_cycles(1500);
+    reg_expect(REG_STATUS, STATUS_RUNNING, STATUS_RUNNING, "program runs before the reset");
+    assert_core_reset();
+    idle_cycles(20);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_reset_values("reset in a program");
     expect_case();
     reg_write(REG_START_PC, case_meta[2]);
     reg_write(REG_COMMAND, COMMAND_START);
-    wait_records(base + features, 2000);
+    wait_records(base + features, 2 * SEARCH_LIMIT);
+    check_pass_done(1, "program after a reset in a program");
+
+    // idle, with a program-store write in flight; no word may change
+    core_reset_begin(1'b1, REG_PROGRAM + 12'h3FC, 32'd0, 0, "reset in a program write");
+    core_reset_end("reset in a program write");
+    for (int i = 0; i < 256; i++)
+      if (case_program[i] != 32'd0)
+        reg_expect(REG_PROGRAM + 12'(4 * i), case_program[i], '1, "program kept through core reset");
+
+    // a new pass numbers from zero
+    read_case("passes");
+    write_program();
+    expect_case();
+    reg_write(REG_START_PC, case_meta[2]);
+    reg_write(REG_COMMAND, COMMAND_START);
+    wait_records(base + 2 * features, 2000);
     check_pass_done(1, "pass after core reset");
 
-    // idle, with a write in flight at the other parity
-    core_reset_begin(1'b1, REG_IRQ_ENABLE, 32'h1F, 0, "reset while idle");
-    core_reset_end("reset while idle");
+    // short pulses may not reach the hclk side; a write either holds or was undone by the reset
+    for (int pulse = 1; pulse <= 3; pulse++)
+      for (int cycle = 1; cycle <= 3; cycle++) begin
+        written = 32'h10 | 32'(3 * pulse + cycle);
+        set_toggle_parity((pulse + cycle) % 2);
+        start_inflight(1'b1, REG_IRQ_ENABLE, written, cycle);
+        assert_core_reset();
+        repeat (pulse) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        wait_inflight("short core reset");
+        ahb_toggles++;
+        wait_core_ready();
+        reg_read(REG_IRQ_ENABLE, value);
+        if (value != 32'd0 && value != written)
+          fail($sformatf("IRQ_ENABLE %h after a short reset during its write of %h", value, written));
+        reg_expect(REG_BANK_REQ, 32'd0, '1, "short core reset");
+        reg_expect(REG_STATUS, STATUS_RESET, '1, "short core reset");
+        check_read_back("short core reset");
+      end
   endtask
 
   task automatic run_host_reset;
@@ -1033,6 +1060,24 @@ module pea_tb;
     check_pass_done(1, "host reset");
   endtask
 
+  // checks after a framing error; at most one beat, the first of the next row, follows it
+  task automatic check_frame_error(input int taken, input int bank, input string what);
+    wait_irq(1'b1, 100, what);
+    reg_expect(REG_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, what);
+    reg_expect(REG_IRQ_STATUS, IRQ_FRAME, IRQ_FRAME, what);
+    reg_expect(REG_CTRL, 32'd0, CTRL_ARM, {what, ": ARM cancelled"});
+    reg_expect(REG_BANK_STATUS, 32'd1 << bank, 32'h101 << bank, {what, ": bank held, not loaded"});
+    if (pix_count > taken + 1)
+      fail($sformatf("%s: %0d beats taken after the drop", what, pix_count - taken));
+    expect_no_beats(60, {what, ": error pending"});
+  endtask
+
+  task automatic clear_frame_error;
+    reg_write(REG_IRQ_STATUS, IRQ_FRAME);
+    wait_irq(1'b0, 100, "FRAME cleared");
+    reg_write(REG_CTRL, CTRL_ARM);
+  endtask
+
   task automatic run_framing;
     int base;
     logic [128:0] beat;
@@ -1045,7 +1090,8 @@ module pea_tb;
     reg_write(REG_BANK_REQ, case_meta[3]);
     reg_write(REG_CTRL, CTRL_ARM);
 
-    // core reset after 60 beats; the rest of the row then ends early
+    // core reset after 60 beats; the rest of the row then ends early and the good row follows at once
+    pix_push_case(0, ROW_BEATS);
     pix_push_case(0, ROW_BEATS);
     wait_beats(60, load_beats);
     assert_core_reset();
@@ -1060,23 +1106,12 @@ module pea_tb;
     reg_write(REG_BANK_REQ, case_meta[3]);
     reg_write(REG_CTRL, CTRL_ARM);
     wait_beats(ROW_BEATS, load_beats);
-    wait_irq(1'b1, 100, "early pix_last after core reset");
-    reg_expect(REG_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, "early pix_last after core reset");
-    reg_expect(REG_IRQ_STATUS, IRQ_FRAME, IRQ_FRAME, "early pix_last after core reset");
-    reg_expect(REG_CTRL, 32'd0, CTRL_ARM, "ARM cancelled by a framing error");
-    reg_expect(REG_BANK_STATUS, 32'h0000_0001, 32'h0000_0101, "row cut by core reset not loaded");
-
-    // held until cleared, then loading resumes in bank 0
-    pix_push_case(0, ROW_BEATS);
-    expect_no_beats(60, "framing error pending");
-    reg_write(REG_IRQ_STATUS, IRQ_FRAME);
-    reg_expect(REG_STATUS, 32'd0, STATUS_FRAME_ERROR, "framing error cleared");
-    wait_irq(1'b0, 100, "FRAME cleared");
-    reg_write(REG_CTRL, CTRL_ARM);
+    check_frame_error(ROW_BEATS, 0, "early pix_last after core reset");
+    clear_frame_error();
     wait_beats(2 * ROW_BEATS, load_beats);
-    poll(REG_BANK_STATUS, 32'h0000_0100, 32'h0000_0100, 20, "bank 0 loaded after the framing error");
+    poll(REG_BANK_STATUS, 32'h100, 32'h100, 20, "bank 0 loaded after the framing error");
 
-    // pix_last on beat 159
+    // pix_last on beat 159, with nothing behind it
     base = pix_count;
     for (int i = 0; i < ROW_BEATS - 1; i++) begin
       beat = case_pixels[ROW_BEATS + i];
@@ -1084,10 +1119,7 @@ module pea_tb;
       pix_push(beat);
     end
     wait_beats(base + ROW_BEATS - 1, load_beats);
-    wait_irq(1'b1, 100, "pix_last on beat 159");
-    reg_expect(REG_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, "pix_last on beat 159");
-    reg_expect(REG_CTRL, 32'd0, CTRL_ARM, "ARM cancelled by a framing error");
-    reg_expect(REG_BANK_STATUS, 32'h0000_0002, 32'h0000_0202, "row with pix_last on beat 159 not loaded");
+    check_frame_error(base + ROW_BEATS - 1, 1, "pix_last on beat 159");
 
     // the transpose buffer is empty, so a release takes effect and the bank can be granted again
     reg_write(REG_BANK_REQ, all_banks & ~32'h2);
@@ -1098,13 +1130,11 @@ module pea_tb;
     // the good row after an early pix_last is not dropped
     pix_push_case(ROW_BEATS, ROW_BEATS);
     expect_no_beats(60, "framing error pending");
-    reg_write(REG_IRQ_STATUS, IRQ_FRAME);
-    wait_irq(1'b0, 100, "FRAME cleared");
-    reg_write(REG_CTRL, CTRL_ARM);
+    clear_frame_error();
     wait_beats(base + 2 * ROW_BEATS - 1, load_beats);
-    poll(REG_BANK_STATUS, 32'h0000_0200, 32'h0000_0200, 20, "bank 1 loaded after the early pix_last");
+    poll(REG_BANK_STATUS, 32'h200, 32'h200, 20, "bank 1 loaded after the early pix_last");
 
-    // no pix_last on beat 160, pix_last on beat 161
+    // no pix_last on beat 160, pix_last on beat 161, the good row behind it
     base = pix_count;
     for (int i = 0; i < ROW_BEATS; i++) begin
       beat = case_pixels[2 * ROW_BEATS + i];
@@ -1112,21 +1142,33 @@ module pea_tb;
       pix_push(beat);
     end
     pix_push({1'b1, case_pixels[2 * ROW_BEATS][127:0]});
+    pix_push_case(2 * ROW_BEATS, ROW_BEATS);
     wait_beats(base + ROW_BEATS + 1, load_beats);
-    wait_irq(1'b1, 100, "pix_last on beat 161");
-    reg_expect(REG_STATUS, STATUS_FRAME_ERROR, STATUS_FRAME_ERROR, "pix_last on beat 161");
-    reg_expect(REG_CTRL, 32'd0, CTRL_ARM, "ARM cancelled by a framing error");
-    reg_expect(REG_BANK_STATUS, 32'h0000_0004, 32'h0000_0404, "row without pix_last on beat 160 not loaded");
+    check_frame_error(base + ROW_BEATS + 1, 2, "pix_last on beat 161");
+    clear_frame_error();
+    wait_beats(base + 2 * ROW_BEATS + 1, load_beats);
+    poll(REG_BANK_STATUS, 32'h400, 32'h400, 20, "bank 2 loaded after the late pix_last");
 
-    // the rest of the load, then the program checks every window
+    // a long drop, cleared while it runs; the rows behind it load with no further write
+    base = pix_count;
+    for (int i = 0; i < ROW_BEATS + 40; i++) begin
+      beat = case_pixels[3 * ROW_BEATS + i % ROW_BEATS];
+      beat[128] = 1'b0;
+      pix_push(beat);
+    end
+    pix_push({1'b1, case_pixels[3 * ROW_BEATS][127:0]});
     expect_case();
-    pix_push_case(2 * ROW_BEATS, load_beats - 2 * ROW_BEATS);
-    expect_no_beats(60, "framing error pending");
+    pix_push_case(3 * ROW_BEATS, load_beats - 3 * ROW_BEATS);
+    wait_beats(base + ROW_BEATS, load_beats);
+    wait_irq(1'b1, 100, "pix_last missing on beat 160");
+    if (pix_count >= base + ROW_BEATS + 30)
+      fail("bench: drop ended before the clear");
     reg_write(REG_IRQ_STATUS, IRQ_FRAME);
-    wait_irq(1'b0, 100, "FRAME cleared");
-    reg_write(REG_IRQ_ENABLE, IRQ_HALTED);
     reg_write(REG_CTRL, CTRL_ARM);
-    wait_beats(base + ROW_BEATS + 1 + load_beats - 2 * ROW_BEATS, 2 * load_beats);
+    if (pix_count >= base + ROW_BEATS + 41)
+      fail("bench: clear written after the drop ended");
+    reg_write(REG_IRQ_ENABLE, IRQ_HALTED);
+    wait_beats(base + ROW_BEATS + 41 + load_beats - 3 * ROW_BEATS, 2 * load_beats);
     wait_irq(1'b1, 2 * SEARCH_LIMIT, "HALT");
     wait_records(case_meta[1], 2000);
     check_pass_done(1, "framing");
@@ -1135,7 +1177,6 @@ module pea_tb;
   task automatic run_handover;
     int base;
     int loop_base;
-    logic [31:0] value;
     cycle_limit = 60000;
     read_case("workload");
     loop_base = 240;
@@ -1183,7 +1224,7 @@ module pea_tb;
     pix_push_case(load_beats - ROW_BEATS, ROW_BEATS);
     reg_write(REG_BANK_REQ, all_banks);
     for (int k = 0; k < rows; k++) begin
-      wait_beats(base + ROW_BEATS * k + 146 + k, 2 * ROW_BEATS);
+      wait_beats(base + ROW_BEATS * k + 147 + 2 * k, 2 * ROW_BEATS);
       reg_write(REG_BANK_REQ, (all_banks << (k + 1)) & all_banks);
     end
     wait_beats(base + load_beats, load_beats);
@@ -1215,10 +1256,7 @@ module pea_tb;
   endtask
 
   task automatic run_ahb_errors;
-    logic [31:0] value;
-    logic [31:0] rdata;
-    int response;
-    logic [31:0] image [0:9];
+    logic [31:0] image [0:5];
     cycle_limit = 20000;
     check_reset_values("after reset");
 
@@ -1384,7 +1422,6 @@ module pea_tb;
   initial begin
     errors = 0;
     core_cycle = 0;
-    hclk_cycle = 0;
     cycle_limit = 100000;
     core_rst_n = 1'b1;
     hresetn = 1'b1;
@@ -1424,14 +1461,12 @@ module pea_tb;
     reset_samples = -2;
     irq_rise_cycle = 0;
     irq_rise_time = 0.0;
-    irq_rises = 0;
     data_phase = 1'b0;
     error_first = 1'b0;
     host_reset_edges = 0;
     ahb_toggles = 0;
     pass_number = 0;
     inflight_response = 0;
-    inflight_rdata = 32'd0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("rows=%d", rows))
