@@ -58,4 +58,10 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 ## Open items
 
-Open items of the sign-off stand in `signoff/pending`.
+Open items of the sign-off stand in `signoff/pending`. Beyond the open targets above:
+
+- Detailed placement did not finish in its first runs: after global placement about 300 repair buffers lie over the banks, and legalization ran for over an hour (`runs/place6.rst`).
+- The worst placed paths run from a row's operand-select register through about 300 ps of stripe buffering into the PE register files, with 2 ps to spare before the clock tree.
+- Sign-off's mutant check passes its bars, but the surviving mutants listed in its report still need better tests.
+- The size is 2.6 times the requirements' estimate of 52,000 cells. The locked setting of 104,000 cells lets the size check pass, which the estimate would not (`planned_cells` in `signoff/pending`).
+- `make ci` takes about 37 minutes, most of it synthesis and global placement at full size, against an aim of 20.
