@@ -10,6 +10,7 @@ synth-8    8        synthesis           \-         \-           \-      \-      
 place-8    8        global placement    -63.3      -5,342       \-      \-        \-     23,261 (synth)
 synth-6    6        synthesis           \-         \-           \-      \-        \-     17,659
 place-6    6        global placement    +2.1       0            \-      \-        \-     17,659 (synth)
+dpl-6      6        detailed placement  -723.5     -1,545,783   \-      \-        \-     17,659 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
-Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8 and place-6).
+Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure.

@@ -32,4 +32,16 @@ The worst path is of the same kind (``gen_row[4].u_row.r1_b_select[2]_reg`` to `
 
 Scan stitching made 16 chains of 1,380 or 1,381 flip-flops (0.07% apart), with the 133 hclk flip-flops at the head of chain 8 behind one ``DLLx1`` lockup latch. Early sign-off on this database (``signoff run --early``) passed lock, placement (taps), exceptions and constrained, and failed sdc only on ``hresetn``, which had no port entry. The configuration now gives ``hresetn`` the AHB input budget.
 
-Detailed placement (``detail_place.tcl``, legalization with a 100 um displacement limit inside the stripes) was stopped after 75 minutes without an end, and a separate try that removed the groups and used the default displacement limit was stopped after 20 minutes. After global placement, 315 cells (mostly repair buffers on long wires) lie over the banks, and the legalizer spends its time moving them. Its timing is not measured, and ``placed.png`` shows the database after global placement and scan stitching. The next run should keep repair buffers out of the macro areas (a placement blockage over each macro and its keep-out while repairing) before legalizing. The picture shows the three bank pairs at mid-height, the stripes beside them, the loader strip on the west edge, the central block with both stores on the south edge, and the empty notch at the northeast corner.
+Detailed placement, first try (``detail_place.tcl`` of commit 0366f45: legalization with a 100 um displacement limit inside the stripes) was stopped after 75 minutes without an end. After global placement, 315 cells (mostly repair buffers on long wires) lie over the banks, and the legalizer's searches inside the regions took the time.
+
+Detailed placement, second try (regions taken out for legalization and made again afterwards) finished in a few minutes, with an average displacement of 0.3 um and a maximum of 19.7 um::
+
+    total displacement      42592.5 u
+    average displacement        0.3 u
+    max displacement           19.7 u
+
+Its setup timing at SS reads far worse than after global placement::
+
+    wns -723.5 ps, tns -1545782.8 ps
+
+The worst path is the same operand-select path, but every stage is slower: the select register's output now carries 7.98 fF and two loads where it carried 2.24 fF and one, and slews of 100 to 175 ps run through the operand multiplexer and the subtract. The stitching after global placement added each flip-flop's scan-input wire to the output of the flip-flop before it in the chain, and no repair ran after it. The next run repairs drive and timing after stitching (or buffers the scan connections) before legalizing. The legalized database was not used for the figures in the README, and ``placed.png`` shows the database after global placement and scan stitching.

@@ -1,38 +1,50 @@
 set checkpoint 6_scan_stitch.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 
-# repair buffers join the region they were placed in, so that legalization keeps them there
+# The legalizer reserves a region's sites for its group, and once global placement has left cells in a
+# keep-out, its searches took over an hour at full size. It legalizes with the regions taken out, so that
+# each cell moves to the nearest free site, and the regions and groups are made again afterwards.
 set block [ord::get_db_block]
-set region_boxes {}
+set saved_regions {}
 foreach region [$block getRegions] {
   set box [lindex [$region getBoundaries] 0]
-  lappend region_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex [$region getGroups] 0]]
+  set members {}
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        lappend members $inst
+      }
+    }
+  }
+  lappend saved_regions [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $members]
 }
-foreach inst [$block getInsts] {
-  # the legalizer would try to move a macro that is a group member
-  if {[[$inst getMaster] isBlock] && [$inst getGroup] ne "NULL"} {
-    [$inst getGroup] removeInst $inst
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    odb::dbGroup_destroy $group
   }
-  if {[$inst getGroup] ne "NULL" || [$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach region $region_boxes {
-    lassign $region x1 y1 x2 y2 group
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
-      $group addInst $inst
-      break
+  odb::dbRegion_destroy $region
+}
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# members that legalization moved out of their region are counted in the report
+set outside 0
+foreach saved $saved_regions {
+  lassign $saved name x1 y1 x2 y2 members
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+    set box [$inst getBBox]
+    if {[$box xMin] < $x1 || [$box xMax] > $x2 || [$box yMin] < $y1 || [$box yMax] > $y2} {
+      incr outside
     }
   }
 }
-
-# legalize inside the regions, then check rows, overlaps and supplies
-# A cell beside a bank may have to move past half the bank's height (42 um) to reach free rows of its stripe.
-detailed_placement -max_displacement {100 100}
-optimize_mirroring
-check_placement -verbose
 foreach net {VDD VSS} {
   utl::teeStringBegin
   check_power_grid -net $net -dont_require_terminals
@@ -56,6 +68,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
+puts $handle "cells outside their region after legalization: $outside"
 puts $handle [format "slvt share %.1f%% (%d of %d cells)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \

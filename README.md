@@ -60,7 +60,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Open items of the sign-off stand in `signoff/pending`. Beyond the open targets above:
 
-- Detailed placement did not finish in its first runs: after global placement about 300 repair buffers lie over the banks, and legalization ran for over an hour (`runs/place6.rst`).
+- Detailed placement: legalization inside the stripes did not finish, and legalization with the regions taken out finished but then read -723.5 ps at SS, because scan stitching loaded every flip-flop output and no repair followed (`runs/place6.rst`). The setup figure in the table is the one after global placement, before stitching.
 - The worst placed paths run from a row's operand-select register through about 300 ps of stripe buffering into the PE register files, with 2 ps to spare before the clock tree.
 - Sign-off's mutant check passes its bars, but the surviving mutants listed in its report still need better tests.
 - The size is 2.6 times the requirements' estimate of 52,000 cells. The locked setting of 104,000 cells lets the size check pass, which the estimate would not (`planned_cells` in `signoff/pending`).
