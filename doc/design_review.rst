@@ -89,7 +89,7 @@ First review of the plan
      - At ``PE_ROWS`` = 6 counts still assumed 8 rows.
      - minor
      - Every count follows ``PE_ROWS``.
-     - the project's ``PE_ROWS`` = 6 run (``make rows6``)
+     - every sign-off bench run, at the default ``PE_ROWS`` = 6, and the project's 8-row workload run (``make rows8``)
    * - B1
      - A full-width south band leaves the PE stripes at 62 to 71% after the scan swap.
      - moderate
@@ -219,7 +219,7 @@ The specification changed the plan in several places (run after load, load order
      - "Exactly one record per step" is false for 6 or 7 rows.
      - minor
      - At most one record per step.
-     - the ``PE_ROWS`` = 6 run
+     - every sign-off bench run at ``PE_ROWS`` = 6
    * - C10
      - The power-virus program wrote words 160 to 255 of a bank that the loader owns.
      - minor
