@@ -5,7 +5,7 @@ module pea_tb;
   localparam int ROW_BEATS = 160;
 
   localparam real HCLK_PERIOD = 2.5;
-  localparam real LEAD = 0.05;
+  localparam real SAMPLE_MARGIN = 0.05;
 
   localparam int LOAD_LIMIT = 1280;
   localparam int SEARCH_LIMIT = 5400;
@@ -292,7 +292,7 @@ module pea_tb;
 
   always begin
     @(negedge core_clk);
-    #(core_half - LEAD);
+    #(core_half - SAMPLE_MARGIN);
     core_cycle++;
     if (core_cycle >= cycle_limit)
       fatal($sformatf("watchdog: run exceeds %0d core cycles", cycle_limit));
@@ -364,7 +364,7 @@ module pea_tb;
 
   always begin
     @(negedge hclk);
-    #(HCLK_PERIOD / 2.0 - LEAD);
+    #(HCLK_PERIOD / 2.0 - SAMPLE_MARGIN);
     if (!hresetn) begin
       if (host_reset_edges > 0) begin
         if (!ahb_hreadyout || ahb_hresp)
@@ -1417,6 +1417,26 @@ module pea_tb;
     idle_cycles(20);
     reg_expect(REG_STATUS, 32'd0, STATUS_RUNNING, "IDLE, BUSY and unselected writes have no effect");
     reg_expect(REG_START_PC, 32'h33, '1, "pipelined write");
+    check_collect_stall();
+  endtask
+
+  // the records of this pass stay in the result store, because res_ready is held low
+  task automatic check_collect_stall;
+    cycle_limit = core_cycle + 6000;
+    wait_halted(40, "before the collect stall");
+    for (int i = 128; i < 256; i++)
+      reg_write(REG_PROGRAM + 12'(4 * i), sequencer_word(5, 27'd0));
+    reg_write(REG_PROGRAM + 12'(4 * 128), sequencer_word(7, 27'd0));
+    reg_write(REG_PROGRAM + 12'(4 * 129), sequencer_word(0, 27'd0));
+    reg_write(REG_PROGRAM + 12'(4 * 130), sequencer_word(6, 27'd0));
+    reg_write(REG_PROGRAM + 12'(4 * 132), sequencer_word(0, 27'd0));
+    reg_write(REG_IRQ_STATUS, 32'h1F);
+    reg_expect(REG_IRQ_STATUS, 32'd0, '1, "before the collect stall");
+    reg_write(REG_START_PC, 32'd128);
+    reg_write(REG_COMMAND, COMMAND_START);
+    wait_halted(100, "collect stall");
+    reg_expect(REG_IRQ_STATUS, IRQ_SIGNAL | IRQ_HALTED, IRQ_SIGNAL | IRQ_HALTED,
+               "fetch resumes after the collect at the next address");
   endtask
 
   initial begin
