@@ -62,6 +62,6 @@ Open items of the sign-off stand in `signoff/pending`. Beyond the open targets a
 
 - Detailed placement: legalization inside the stripes did not finish, and legalization with the regions taken out finished but then read -723.5 ps at SS, because scan stitching loaded every flip-flop output and no repair followed (`runs/place6.rst`). The setup figure in the table is the one after global placement, before stitching.
 - The worst placed paths run from a row's operand-select register through about 300 ps of stripe buffering into the PE register files, with 2 ps to spare before the clock tree.
-- Sign-off's mutant check passes its bars, but the surviving mutants listed in its report still need better tests.
+- Sign-off's mutant check passes its bars (27 of 30, 17 of 20 in the default draw), but six survivors have no better test yet: `start_delayed` stuck at 0 in the reducer, the A1 level-2 `SETSTEP` decode stuck at 1 in the sequencer, `write_transposed` stuck at 1 for one transpose slot, row 5's `loader_enable` stuck at 1 at the bank port, one term of the control's `load_complete`, and the lost reset of row 1's `r1_write_sum`, which is argued to be invisible at the ports because the bank enable has its own reset. The draw of `--seed 2` catches only 24 of 30.
 - The size is 2.6 times the requirements' estimate of 52,000 cells. The locked setting of 104,000 cells lets the size check pass, which the estimate would not (`planned_cells` in `signoff/pending`).
 - `make ci` takes about 37 minutes, most of it synthesis and global placement at full size, against an aim of 20.
