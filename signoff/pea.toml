@@ -49,3 +49,9 @@ corner = "$power_corner"
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# the project's own four-state check must see an output that loses its reset
+[[fault]]
+patch = "tests/faults/fourstate_unreset_ready.patch"
+command = "scripts/fourstate.sh"
+says = "FOURSTATE FAIL"
