@@ -42,7 +42,7 @@ The banks are centred on the core's mid-height, and are lowered if their top wou
 Regions
 -------
 
-Each unit is placed inside a region of its own, found by instance name: the loader strip along the west edge (``u_loader``), the central block at the middle of the south edge (``u_sequencer``, ``u_reducer``, ``u_ahb``, ``u_control``, ``u_core_reset``), and one stripe per row (``gen_row[k]``). Every region is one rectangle, because global placement takes a region as its bounding box. A stripe holds the column beside its bank's pin edge and its half of the bank pair's width, and runs from the south edge to the north edge. Where it meets the central block it starts above it, and where it reaches under the notch it ends below it, over its whole width. The central block is 90 um wide, and its height follows from its cells at the target density plus the two stores with their keep-outs. The macros belong to the groups of their regions, since global placement sees only a group's own fixed instances as obstacles.
+Each unit is placed inside a region of its own, found by instance name: the loader strip along the west edge (``u_loader``), the central block at the middle of the south edge (``u_sequencer``, ``u_reducer``, ``u_ahb``, ``u_control``, ``u_core_reset``), and one stripe per row (``gen_row[k]``). Every region is one rectangle, because global placement takes a region as its bounding box. A stripe holds the column beside its bank's pin edge and its half of the bank pair's width, and runs from the south edge to the north edge. Where it meets the central block it starts above it, and where it reaches under the notch it ends below it, over its whole width. The central block is 90 um wide, and its height follows from its cells at the target density plus the two stores with their keep-outs. The macros belong to the groups of their regions, since global placement sees only a group's own fixed instances as obstacles. Global placement keeps every group inside its region. Legalization runs with the regions taken out and moves each cell to the nearest free site, so a few cells at a region's edge may end just outside it.
 
 The stripe widths are solved from west to east so that every region holds its cells, after the scan swap, at 55% of its free area (the rectangle less its macros and their keep-outs). The column beside a bank's pin edge is at least 5 um wide, which leaves room for the hold buffers that the SRAM inputs need. The width left over is shared out as five equal channels: between the loader strip and pair 0, between the bank pairs, and along the east edge. The channels, and the slivers that the rectangular stripes leave beside the central block and under the notch, stay free for repair and clock buffers and carry the tighter power straps. The stripes that reach under the notch are shorter, so they are wider.
 

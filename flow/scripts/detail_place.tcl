@@ -26,6 +26,18 @@ foreach region [$block getRegions] {
 }
 
 detailed_placement
+estimate_parasitics -placement
+set legal_wns [sta::worst_slack -max -corner ss]
+set legal_tns [sta::total_negative_slack -max -corner ss]
+
+# drive and setup repair at the slow corner, then legalization of what they changed; SLVT is allowed here,
+# within its share, and scan_en is freed for the drive repair as in global placement
+unset_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 
@@ -57,7 +69,8 @@ foreach net {VDD VSS} {
 # slow-corner timing with scan flops, clock gates, derates and uncertainty, clocks ideal
 estimate_parasitics -placement
 set handle [open $report_dir/detail_place_timing.txt w]
-puts $handle "wns [format %.1f [sta::worst_slack -max -corner ss]] ps, tns [format %.1f [sta::total_negative_slack -max -corner ss]] ps"
+puts $handle "after legalization: wns [format %.1f $legal_wns] ps, tns [format %.1f $legal_tns] ps"
+puts $handle "after setup repair and legalization: wns [format %.1f [sta::worst_slack -max -corner ss]] ps, tns [format %.1f [sta::total_negative_slack -max -corner ss]] ps"
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
