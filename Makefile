@@ -74,13 +74,14 @@ cts: place
 	$(call run_stage,cts,$(PEA_BUILD)/7_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/regions.tcl \
 	  $(FLOW_DIR)/scripts/cts.tcl,$(PEA_BUILD)/8_cts_tree.odb,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 	$(call run_stage,cts_repair,$(PEA_BUILD)/8_cts_tree.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,$(PEA_BUILD)/8_cts.odb,\
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,$(PEA_BUILD)/8_cts.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl)
 
 
 route: cts
 	$(call run_stage,global_route,$(PEA_BUILD)/8_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/global_route.tcl,$(PEA_BUILD)/9_grt.odb,\
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/thin_rail_vias.tcl \
+	  $(FLOW_DIR)/scripts/global_route.tcl,$(PEA_BUILD)/9_grt.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 	$(call run_stage,detail_route,$(PEA_BUILD)/9_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/detail_route.tcl,$(PEA_BUILD)/10_drt.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)

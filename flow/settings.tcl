@@ -35,6 +35,9 @@ set scan_inverter_master INVx1_ASAP7_75t_L
 
 # clock tree
 set cts_setup_repair 0
+# hold margin of the repair after the tree, and the setup slack that a hold chain must leave, in ps
+set cts_hold_margin 10
+set cts_hold_setup_margin 10
 
 # routing
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
@@ -45,6 +48,10 @@ set clock_bottom_layer M4
 # global-route capacity held back per layer, set from the congestion report of the trial build
 set layer_adjustments {M2 0.5 M3 0.4 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 set route_hold_margin 10
+# pitch of the V1 cuts that join the M1 and M2 rails, rebuilt before routing (thin_rail_vias.tcl)
+set rail_via_pitch 0.54
+# detailed routing stops after this many passes; what is left is reported and goes to the ECO stage
+set route_end_iterations 30
 # setup repair at full size did not finish a pass in 25 minutes, so this stage repairs drive and hold only
 set route_setup_repair 0
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -11,13 +11,32 @@ estimate_parasitics -placement
 # size the setup repair did not finish its first pass in 25 minutes, so it runs only where the settings ask
 # for it (cts_setup_repair), and the global-route stage repairs again.
 unset_dont_use *_ASAP7_75t_SL
+# The platform's names bar the delay cells (HB*xp67), which give a hold buffer several times the delay of a
+# BUFx2 at the same area, so fewer are needed (signoff help closing, asap7 at 20,000 cells and more).
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use {HB*xp67_ASAP7_75t_SL}
 unset_case_analysis [get_ports scan_en]
 set saved_regions [lift_regions]
 repair_design
 if {$cts_setup_repair} {
   repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin 10
+
+# bulk hold repair by delay cells in two rounds, each legalized and timed again, then the resizer for the rest
+source $script_dir/hold_fix.tcl
+set handle [open $report_dir/cts_hold_fix.txt w]
+foreach round {1 2} {
+  lassign [hold_fix_round $round $cts_hold_margin $cts_hold_setup_margin 60000] endpoints chains cells limited skipped
+  puts $handle "round $round: $endpoints endpoints within $cts_hold_margin ps of hold at SS or FF; $chains chains of $cells delay cells; $limited chains shortened and $skipped endpoints left for setup"
+  flush $handle
+  detailed_placement
+  estimate_parasitics -placement
+  puts $handle "  cells stepped down where setup could not carry them: [hold_fix_trim $cts_hold_setup_margin 4]"
+  puts $handle "  after legalization: hold wns ff [format %.1f [sta::worst_slack -min -corner ff]] ps, ss [format %.1f [sta::worst_slack -min -corner ss]] ps, setup wns ss [format %.1f [sta::worst_slack -max -corner ss]] ps"
+  flush $handle
+}
+close $handle
+repair_timing -hold -hold_margin $cts_hold_margin -verbose
 detailed_placement
 optimize_mirroring
 check_placement -verbose

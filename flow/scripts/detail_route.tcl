@@ -11,7 +11,7 @@ if {![grt::have_routes]} {
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_thread_count $::env(FLOW_THREADS)
-detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations
 set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "detailed route left nets open"

@@ -72,31 +72,38 @@ repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $route_hold_margin
 
-# Hold repair can leave a few endpoints in each round, so each is given one buffer of its own.
-set leftover 0
-foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [[$path_end path] pin]
-  incr leftover
-  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list [get_full_name $pin]] \
-    -buffer_name eco_hold_buffer_$leftover -net_name eco_hold_net_$leftover
-}
-
 # only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc place_new_cells {} {
+  global old_masters
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set saved_regions [lift_regions]
+  detailed_placement
+  check_placement -verbose
+  restore_regions $saved_regions
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-set saved_regions [lift_regions]
-detailed_placement
-check_placement -verbose
-restore_regions $saved_regions
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+place_new_cells
+
+# Hold repair can leave a few endpoints in each round, so each is given one buffer of its own. The tool
+# appends a number to each name. The buffers go in after a first legalization, which insert_buffer needs.
+set leftover 0
+foreach path_end [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 1000 -endpoint_path_count 1] {
+  incr leftover
+  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list [get_full_name [[$path_end path] pin]]] \
+    -buffer_name eco_hold_buffer_${leftover}_ -net_name eco_hold_net_${leftover}_
+}
+if {$leftover} {
+  place_new_cells
 }
 
 # nets whose pins changed, moved or were resized lose their wires

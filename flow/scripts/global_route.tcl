@@ -6,6 +6,13 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
+# rail vias, thinned before the router reads them (thin_rail_vias.tcl)
+source $script_dir/thin_rail_vias.tcl
+lassign [thin_rail_vias $block $rail_via_pitch] rail_arrays rail_cuts_before rail_cuts_after
+set handle [open $report_dir/global_route_rail_vias.txt w]
+puts $handle "M1-M2 rail via arrays rebuilt at $rail_via_pitch um: $rail_arrays arrays, $rail_cuts_before V1 cuts before, $rail_cuts_after after"
+close $handle
+
 # layers
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
@@ -64,16 +71,31 @@ set before [list [sta::worst_slack -max -corner ss] [sta::total_negative_slack -
 
 # drive, setup and hold repair at both corners, then legalization and a new route for the nets that moved
 # scan_en is left free, so that the shift paths into each scan input get hold repair too. SLVT stays
-# allowed within its share. Legalizing a thousand hold buffers leaves new misses, so a second round follows.
-proc repair_round {title} {
-  global route_hold_margin route_setup_repair report_dir outside
+# allowed within its share. Legalizing a thousand hold buffers leaves new misses, so a second round
+# repairs those without the margin, which would otherwise keep the repair busy on endpoints it cannot mend.
+source $script_dir/hold_fix.tcl
+file delete $report_dir/global_route_hold_fix.txt
+proc repair_round {round title hold_margin} {
+  global route_setup_repair report_dir outside cts_hold_setup_margin
   unset_dont_use *_ASAP7_75t_SL
+  unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+  set_dont_use {HB*xp67_ASAP7_75t_SL}
   unset_case_analysis [get_ports scan_en]
   repair_design
   if {$route_setup_repair} {
     repair_timing -setup -setup_margin 0
   }
-  repair_timing -hold -hold_margin $route_hold_margin
+  # bulk delay cells first (hold_fix.tcl), then the resizer for what is left
+  lassign [hold_fix_round $round $hold_margin $cts_hold_setup_margin 60000] endpoints chains cells limited skipped
+  set handle [open $report_dir/global_route_hold_fix.txt a]
+  puts $handle "$title: $endpoints endpoints within $hold_margin ps of hold at SS or FF; $chains chains of $cells delay cells; $limited chains shortened and $skipped endpoints left for setup"
+  close $handle
+  estimate_parasitics -global_routing
+  set trimmed [hold_fix_trim $cts_hold_setup_margin 4 -global_routing]
+  set handle [open $report_dir/global_route_hold_fix.txt a]
+  puts $handle "  cells stepped down where setup could not carry them: $trimmed"
+  close $handle
+  repair_timing -hold -hold_margin $hold_margin -verbose
   set_case_analysis 0 [get_ports scan_en]
   global_route -start_incremental
   set saved_regions [lift_regions]
@@ -88,8 +110,8 @@ proc repair_round {title} {
   return $overflow
 }
 set overflows [list $first_overflow]
-lappend overflows [repair_round "after the first repair"]
-lappend overflows [repair_round "after the second repair"]
+lappend overflows [repair_round 3 "after the first repair" $route_hold_margin]
+lappend overflows [repair_round 4 "after the second repair" 0]
 
 # antennas
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing to repair.
