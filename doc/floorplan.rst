@@ -81,7 +81,7 @@ Power grid
 =====  ===========  ========  ===========================================================
 Layer  Direction    Width     Pitch of a VDD and VSS pair
 =====  ===========  ========  ===========================================================
-M1-M2  horizontal   0.018 um  0.54 um, on the cell rails
+M1-M2  horizontal   0.018 um  0.54 um, on the cell rails; V1 every 0.54 um along them
 M5     vertical     0.12 um   5.4 um, 2.7 um between the bank pairs and in the 20 um west
                               of the notch; over each store a strap on every second pin
 M6     horizontal   0.288 um  5.4 um, 10.8 um across the bank line, 2.7 um in the 20 um
@@ -90,6 +90,8 @@ M7     vertical     0.544 um  10.8 um, 5.4 um between the bank pairs and west of
 M8     horizontal   1.6 um    10 um, aligned to the bump rows
 M9     vertical     1.6 um    10 um, aligned to the bump columns
 =====  ===========  ========  ===========================================================
+
+The M1 and M2 rails are joined by V1 cuts. pdngen lays them at the minimum pitch along the whole rail (3.2 million cuts on the 2-row trial build), which the detailed router expands into its shape queries one by one; before global routing, ``flow/scripts/thin_rail_vias.tcl`` rebuilds each such array with one cut every 0.54 um (``rail_via_pitch``) on the same M1 and M2 shapes. With the platform's V1 resistance of 17.2 ohm a cut and the rails' 70 and 46 ohm/um, current still moves between the two rails within about 0.3 um, against 2.7 um from a strap to the middle between two straps, so the two rails still act in parallel.
 
 The banks join the grid through their M4 supply pins where the M5 straps cross them. The stores lie on their side, so their M4 pins run north-south, and M5 straps of their own lie on every second pin of each net. The M6 straps are sparse across the bank line because the NEWS links and the loader's write bus cross the bank pairs on M6. Via arrays between M6 and M9 use a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M9) to keep the cut spacing of the kit's rules.
 

@@ -52,10 +52,18 @@ set route_hold_margin 10
 set rail_via_pitch 0.54
 # detailed routing stops after this many passes; what is left is reported and goes to the ECO stage
 set route_end_iterations 30
+# Extra passes of global routing against overflow before the router takes the rule off a congested clock net
+# and tries again; at full size each pass took 40 to 100 s, and the stock 50 kept the first attempt going
+# for over half an hour where a trial with 3 ended clean.
+set route_congestion_iterations 5
 # setup repair at full size did not finish a pass in 25 minutes, so this stage repairs drive and hold only
 set route_setup_repair 0
+# With parasitics from the global routes, every buffer that the repair inserts reroutes its nets at once
+# (a stack taken during the first full-size run: insert_buffer, IncrementalParasiticsGuard, FastRoute
+# run), and the bulk hold pass had not finished after 18 minutes. The stage therefore routes and reports
+# only, and the misses left after detailed routing go to the ECO stage, timed on extracted parasitics.
+set route_repair 0
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-set eco_hold_buffer BUFx2_ASAP7_75t_L
 
 # power
 set bump_pitch 50.0

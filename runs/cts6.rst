@@ -65,3 +65,26 @@ cts-6s
     SLVT 19.63%, 24,136 core flip-flops of which 20,388 behind 1,883 gates (84.5%)
 
 Setup at SS with propagated clocks is met with the tree in place, so the operand-select change removed the setup misses of cts-6g and cts-6x. The select registers load every cycle and have no gate, which lowers the gated share from 92.9% to 84.5%. Hold repair and routing follow.
+
+hold-6s: hold repair after the tree
+-----------------------------------
+
+``cts_repair.tcl`` of commit 594211a on the cts-6s tree, 6 threads, 15 minutes, 4.7 GB peak. A first try with the resizer alone (``repair_timing -hold -hold_margin 10 -verbose``, delay cells freed) found 10,961 endpoints with hold violations at SS or FF and mended 170 of them in its first five minutes (from -79.5 ps), which puts the whole repair at about five hours; it was stopped. The classes of the endpoints within the margin at FF, from ``build/diag/holdclass.tcl`` on ``8_cts_tree.odb``::
+
+    SI of SDFHx1           4,632   worst -71.4 ps
+    D of SDFHx1              869   worst -50.9 ps
+    wd_in of the SRAMs       389   worst -63.4 ps
+    addr_in of the SRAMs      42   worst -47.3 ps
+    D of DFFASRHQNx1           2   worst -28.0 ps
+    we_in, ce_in of SRAMs      6   worst -19.0 ps
+
+Fix: ``flow/scripts/hold_fix.tcl`` gives each endpoint its own chain of ``HB1xp67`` to ``HB4xp67`` (RVT) cells in front of its pin, sized from Liberty delay bounds at both corners and shortened where the pin's setup slack could not carry the chain's slowest delay, all in one pass without a timing update; then legalization, and a step down of any chain cell on a path that misses setup. On the 2-row build the first version placed the cells at the SRAM's origin, so that an ``HB4xp67`` drove a long wire to ``wd_in[69]`` (302 ps, setup -225.7 ps); the cells now start on the pin they drive, and the step-down pass catches a heavy pin load (setup -14.3 ps after legalization, +6.9 ps after four cells stepped down). From ``cts_hold_fix.txt`` and ``cts_timing.txt`` at full size::
+
+    round 1: 10961 endpoints within 10 ps of hold at SS or FF; 10961 chains of 12249 delay cells; 0 chains shortened and 0 endpoints left for setup
+      after legalization: hold wns ff 8.1 ps, ss 11.2 ps, setup wns ss 19.7 ps
+    round 2: 87 endpoints within 10 ps of hold at SS or FF; 87 chains of 87 delay cells; 0 chains shortened and 0 endpoints left for setup
+      after legalization: hold wns ff 10.0 ps, ss 11.2 ps, setup wns ss 19.7 ps
+    after repair: setup wns 19.8 ps, tns 0.0 ps, hold wns ff 7.8 ps, ss 10.3 ps
+    cells outside their region after legalization: 600
+
+The resizer then found one endpoint left and inserted one buffer. Setup fell from +45.5 to +19.8 ps: the worst path (``cts_paths.txt``) now runs from ``gen_row[5].u_row.r1_write_word_reg`` to an SRAM input of its bank through a chain cell (``HB1xp67`` driving 5.3 fF of SRAM pin, 72 ps). 164,505 cells were legalized.

@@ -1,5 +1,7 @@
 include = ["signoff/pea.limits.toml", "signoff/pea.bumps.toml"]
 design = "design.json"
+# 165,000 cells after hold repair: every tool gets four times its default time
+patience = 4
 
 [vars]
 power_corner = "TT"
@@ -56,6 +58,14 @@ to_ns = "virus_end_ns"
 patch = "tests/faults/fourstate_unreset_ready.patch"
 command = "scripts/fourstate.sh"
 says = "FOURSTATE FAIL"
+
+# the project's own scan shift simulation must see a scan input moved to another chain
+[[fault]]
+name = "scan_moved_input"
+needs = ["build/pea/final.odb"]
+build = "env SCAN_ODB=build/pea/final.odb SCAN_FAULT_ODB=build/pea/final.odb openroad -no_init -exit tests/faults/scan_moved_input.tcl"
+command = "scripts/scan_shift.sh"
+says = "SCAN FAIL"
 
 [[coverage.exclude]]
 module = "pea_control"

@@ -12,12 +12,13 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global routes give the estimate for nets that the repair changes, and the extracted parasitics
-# then replace it for every net as routed.
+# The placement gives the estimate for nets that the repair changes, and the extracted parasitics replace
+# it for every net as routed. With estimates from the global routes, each inserted buffer would reroute
+# its nets at once, which at full size took minutes for a few hundred buffers.
 if {![grt::have_routes]} {
   error "10_drt.odb holds no global routes"
 }
-estimate_parasitics -global_routing
+estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/10_drt.spef
 }
@@ -65,12 +66,18 @@ foreach net [$block getNets] {
   }
 }
 
-# repair: drive, setup, then hold
+# repair: drive, setup where the settings ask for it, then hold by delay cells (hold_fix.tcl)
 remove_fillers
 global_route -start_incremental
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set_dont_use {HB*xp67_ASAP7_75t_SL}
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $route_hold_margin
+if {$route_setup_repair} {
+  repair_timing -setup -setup_margin 0
+}
+source $script_dir/hold_fix.tcl
+lassign [hold_fix_round 5 $route_hold_margin $cts_hold_setup_margin 60000] hold_endpoints hold_chains hold_cells hold_limited hold_skipped
+puts $handle "hold: $hold_endpoints endpoints within $route_hold_margin ps at SS or FF; $hold_chains chains of $hold_cells delay cells; $hold_limited chains shortened and $hold_skipped endpoints left for setup"
 
 # only new and resized cells move
 proc place_new_cells {} {
@@ -93,18 +100,9 @@ proc place_new_cells {} {
   }
 }
 place_new_cells
-
-# Hold repair can leave a few endpoints in each round, so each is given one buffer of its own. The tool
-# appends a number to each name. The buffers go in after a first legalization, which insert_buffer needs.
-set leftover 0
-foreach path_end [find_timing_paths -path_delay min -slack_max -0.01 -group_path_count 1000 -endpoint_path_count 1] {
-  incr leftover
-  insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list [get_full_name [[$path_end path] pin]]] \
-    -buffer_name eco_hold_buffer_${leftover}_ -net_name eco_hold_net_${leftover}_
-}
-if {$leftover} {
-  place_new_cells
-}
+estimate_parasitics -placement
+set leftover [hold_fix_trim $cts_hold_setup_margin 4]
+puts $handle "chain cells stepped down where setup could not carry them: $leftover"
 
 # nets whose pins changed, moved or were resized lose their wires
 set touched {}
@@ -168,7 +166,7 @@ if {$antenna_violations > 0} {
 fill_rows
 set_case_analysis 0 [get_ports scan_en]
 
-puts $handle "new cells $new_cells ($leftover single hold buffers), resized $resized_cells, nets rerouted [dict size $touched]"
+puts $handle "new cells $new_cells, resized $resized_cells, nets rerouted [dict size $touched]"
 puts $handle "detailed route violations $route_violations"
 close $handle
 write_db $out_dir/11_eco.odb

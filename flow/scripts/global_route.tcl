@@ -20,7 +20,12 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# clock wiring at double width and spacing on the clock layers, unless the tree already gave a net its own rule
+# clock wiring at double width and spacing on the clock layers, on the nets that drive other tree cells
+# The tree stage gives every clock net its own rule. At full size that left 8,687 ruled nets, and global
+# routing then spent its extra iterations on overflow that only taking rules off could remove (a trial
+# with the tree's rules dropped by the router itself ended clean after 53 were taken off). Leaf nets, whose
+# every load is a register, a clock gate or an SRAM clock pin, lie within one cluster of 25 um, so they
+# lose their rule here; the nets above them keep it.
 set widths {}
 set spacings {}
 foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_bottom_layer] end] {
@@ -32,9 +37,20 @@ create_ndr -name clock_double_upper -width $widths -spacing $spacings
 set clock_rule [$block findNonDefaultRule clock_double_upper]
 set clock_nets 0
 set ruled_nets 0
+set leaf_nets 0
 foreach net [sta::find_all_clk_nets] {
   incr clock_nets
-  if {[$net getNonDefaultRule] eq "NULL"} {
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set drives_tree 1
+      break
+    }
+  }
+  if {!$drives_tree} {
+    $net setNonDefaultRule NULL
+    incr leaf_nets
+  } elseif {[$net getNonDefaultRule] eq "NULL"} {
     $net setNonDefaultRule $clock_rule
     incr ruled_nets
   }
@@ -46,7 +62,9 @@ foreach net [sta::find_all_clk_nets] {
 proc route_and_count {report_file title args} {
   global report_dir
   utl::teeStringBegin
-  global_route -congestion_report_file $report_file -allow_congestion -verbose {*}$args
+  global route_congestion_iterations
+  global_route -congestion_report_file $report_file -allow_congestion -verbose \
+    -congestion_iterations $route_congestion_iterations {*}$args
   set messages [utl::teeStringEnd]
   if {![regexp {Final congestion report:\n(.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n)} $messages \
       -> table horizontal vertical overflow]} {
@@ -110,8 +128,11 @@ proc repair_round {round title hold_margin} {
   return $overflow
 }
 set overflows [list $first_overflow]
-lappend overflows [repair_round 3 "after the first repair" $route_hold_margin]
-lappend overflows [repair_round 4 "after the second repair" 0]
+set outside "not legalized here"
+if {$route_repair} {
+  lappend overflows [repair_round 3 "after the first repair" $route_hold_margin]
+  lappend overflows [repair_round 4 "after the second repair" 0]
+}
 
 # antennas
 # The ASAP7 technology LEF has no antenna rules and the library no diode, so there is nothing to repair.
@@ -123,11 +144,11 @@ if {$antenna_violations > 0} {
 
 # timing at both corners
 set handle [open $report_dir/global_route_timing.txt w]
-puts $handle "clock nets $clock_nets, given the double-width rule here $ruled_nets"
+puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, given the double-width rule here $ruled_nets"
 puts $handle "overflow after the tree and after each repair round: [join $overflows {, }]"
-puts $handle [format "before repair: setup wns %.1f ps, tns %.1f ps, hold wns ff %.1f ps, ss %.1f ps" {*}$before]
+puts $handle [format "after the first route: setup wns %.1f ps, tns %.1f ps, hold wns ff %.1f ps, ss %.1f ps" {*}$before]
 foreach corner {ss ff} {
-  puts $handle [format "after repair, %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
+  puts $handle [format "end of stage, %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }

@@ -123,7 +123,9 @@ proc hold_fix_round {round margin_ps setup_margin_ps limit} {
   }
 
   # every chain goes in after all slacks are read, so that no timing update runs in between; each chain
-  # is built from the pin backwards, its cells on the pin's instance
+  # is built from the pin backwards, its cells on the pin's instance. Parasitics are estimated from the
+  # placement meanwhile: with those from global routes, each insertion would reroute its nets at once.
+  estimate_parasitics -placement
   dict for {pin_name chain} $plan {
     set load $pin_name
     set location [hold_fix_location $pin_name]
