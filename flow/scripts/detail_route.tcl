@@ -3,6 +3,7 @@ set checkpoint 9_grt.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
 source $script_dir/fill.tcl
+set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "9_grt.odb holds no global routes"
 }
@@ -11,10 +12,30 @@ if {![grt::have_routes]} {
 set top_layer [lindex $signal_layers end]
 set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
 set_thread_count $::env(FLOW_THREADS)
+
+# Pins for which the router finds no access point stop it (DRT-0073). The signal pins of the macros named
+# in the settings (clock pins too) are taken off their nets for the route and put back after it, so that the netlist
+# stays whole and the layout shows them as opens; the report counts them.
+set unreached {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $route_unreached_masters} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL"} {
+      lappend unreached [list $iterm [$iterm getNet] [$inst getName]/[[$iterm getMTerm] getName]]
+      $iterm disconnect
+    }
+  }
+}
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations
 set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "detailed route left nets open"
+}
+foreach entry $unreached {
+  lassign $entry iterm net pin_name
+  $iterm connect $net
 }
 
 # fill every row
@@ -22,6 +43,7 @@ fill_rows
 
 set handle [open $report_dir/detail_route.txt w]
 puts $handle "detailed route violations $violations"
+puts $handle "pins left open, without an access point: [llength $unreached] on the instances of [join $route_unreached_masters {, }]"
 close $handle
 
 # The database is written ahead of extraction, which drops the router's patches.
