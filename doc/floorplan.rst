@@ -1,7 +1,7 @@
 Floorplan and power grid
 ========================
 
-The block is a rectangle of 1.5:1 with a notch at its northeast corner, a third of the core width wide and a quarter of the core height high, which leaves room for the sensor tier's landing field. The row banks stand in one line at mid-height, the two stores lie on their side at the middle of the south edge, and each PE row occupies a north-south stripe beside its bank. The flow derives every size below from the synthesized netlist (``flow/scripts/floorplan.tcl``), and the settings it starts from are in ``flow/settings.tcl``. The figures given here are those of the floorplan of commit 9ce54e2 at ``PE_ROWS`` = 6 (``build/pea/reports/floorplan.txt``), with six banks in three pairs.
+The block is a rectangle of 1.5:1 with a notch at its northeast corner, a third of the core width wide and a quarter of the core height high, which leaves room for the sensor tier's landing field. The row banks stand in one line at mid-height, the two stores stand at the two sides of the central block on the middle of the south edge, their pin edges facing each other, and each PE row occupies a north-south stripe beside its bank. The flow derives every size below from the synthesized netlist (``flow/scripts/floorplan.tcl``), and the settings it starts from are in ``flow/settings.tcl``. Until commit 80dcb36 the stores lay on their side (R270) with their pins facing north, where the router found no access point for their pins (``runs/route6.rst``); the routed run drt-6s has that floorplan. Standing, the stores make the central block 45.09 um high instead of 29.43 um, and the channels between the stripes shrink from 5.40 um to 0.81 um (floorplan and power grid of the next commit on the hold-6s netlist, ``build/fp7``); the next placement will show whether that costs legalization. The figures given here are those of the floorplan of commit 9ce54e2 at ``PE_ROWS`` = 6 (``build/pea/reports/floorplan.txt``), with six banks in three pairs.
 
 Outline
 -------
@@ -33,8 +33,8 @@ Macro             Orientation  Place
 ================  ===========  =====================================================================
 bank 2k           R0           west half of pair k, pins facing west into stripe 2k
 bank 2k + 1       MY           east half of pair k, backs abutting, pins facing east into stripe 2k + 1
-result store      R270         south edge, east half of the central block, pins facing north
-program store     R270         south edge, west half of the central block, pins facing north
+result store      R0           south edge, east side of the central block, pins facing west
+program store     MY           south edge, west side of the central block, pins facing east
 ================  ===========  =====================================================================
 
 The banks are centred on the core's mid-height, and are lowered if their top would come within four rows of the notch. Every macro has a keep-out of 1 um, made by cutting the rows, and its area is left out of the placement regions.
@@ -83,7 +83,7 @@ Layer  Direction    Width     Pitch of a VDD and VSS pair
 =====  ===========  ========  ===========================================================
 M1-M2  horizontal   0.018 um  0.54 um, on the cell rails; V1 every 0.54 um along them
 M5     vertical     0.12 um   5.4 um, 2.7 um between the bank pairs and in the 20 um west
-                              of the notch; over each store a strap on every second pin
+                              of the notch
 M6     horizontal   0.288 um  5.4 um, 10.8 um across the bank line, 2.7 um in the 20 um
                               below the notch
 M7     vertical     0.544 um  10.8 um, 5.4 um between the bank pairs and west of the notch
@@ -93,7 +93,7 @@ M9     vertical     1.6 um    10 um, aligned to the bump columns
 
 The M1 and M2 rails are joined by V1 cuts. pdngen lays them at the minimum pitch along the whole rail (3.2 million cuts on the 2-row trial build), which the detailed router expands into its shape queries one by one; before global routing, ``flow/scripts/thin_rail_vias.tcl`` rebuilds each such array with one cut every 0.54 um (``rail_via_pitch``) on the same M1 and M2 shapes. With the platform's V1 resistance of 17.2 ohm a cut and the rails' 70 and 46 ohm/um, current still moves between the two rails within about 0.3 um, against 2.7 um from a strap to the middle between two straps, so the two rails still act in parallel.
 
-The banks join the grid through their M4 supply pins where the M5 straps cross them. The stores lie on their side, so their M4 pins run north-south, and M5 straps of their own lie on every second pin of each net. The M6 straps are sparse across the bank line because the NEWS links and the loader's write bus cross the bank pairs on M6. Via arrays between M6 and M9 use a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M9) to keep the cut spacing of the kit's rules.
+The banks and the stores join the grid through their M4 supply pins where the M5 straps cross them. The M6 straps are sparse across the bank line because the NEWS links and the loader's write bus cross the bank pairs on M6. Via arrays between M6 and M9 use a cut pitch of 0.078 um (M6 to M7) and 0.114 um (M7 to M9) to keep the cut spacing of the kit's rules.
 
 The VDD and VSS bumps alternate in a checkerboard at a 50 um pitch, centred on the die, with none whose 20 x 20 um landing touches the notch. The M8 and M9 meshes have a 10 um pair pitch with the same phase, so every landing contains two M9 straps and two M8 straps of its own net. A bump feeds its net where those straps cross (four points a bump). ``scripts/bumps.tcl`` writes these feed points from the database into ``signoff/pea.bumps.toml``, which the sign-off configuration includes.
 

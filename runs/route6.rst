@@ -16,6 +16,25 @@ pdngen joins each M1 rail to the M2 rail above it with a single via array over t
 
 Pin access was barely quicker, so the rail vias were not its cost; the first pass's memory fell by about a third at twice the threads. The first pass then slowed between 30% and 50% (14 and 9 minutes for those tenths against 5 to 6 for the first two), as drt-2 did, with 19,103 violations appearing at 30% in both. drt-2t was stopped at 50% of its first pass to free the cores for the full-size build, so its final violation count is not known. The full-size arrays went from 4,635,492 cuts to 310,047 (``global_route_rail_vias.txt``).
 
+grt-6s: global routing at full size
+-----------------------------------
+
+``global_route.tcl`` on the hold-6s database, 8 threads. Three tries:
+
+- Commit 594211a, with every clock net under a double-width rule (8,687 nets: the tree stage rules them all) and the router's stock 50 extra passes against overflow: after 12 passes in about 20 minutes it was still removing overflow, and it was stopped. A trial global route on the same database with 3 passes (``build/diag/gr_diag.tcl``) ended clean in 2 minutes after the router had taken the rule off 53 congested clock nets (GRT-0273) between its tries, at 37.7% usage.
+- Commit 1ce7ef5 takes the rule off the 4,004 leaf clock nets (every load a register, clock gate or SRAM clock pin) and gives the router 5 passes a try (``route_congestion_iterations``). The route ended clean with 28 more rules taken off. The repair round that followed had not finished its bulk hold pass after 18 minutes: a stack of the running process showed each ``insert_buffer`` rerouting its nets at once (``IncrementalParasiticsGuard``, ``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::run``). It was stopped.
+- The same commit with ``route_repair 0``: route and report only, 10 minutes, 5.9 GB peak. From ``global_route_usage.txt`` and ``global_route_timing.txt``::
+
+    M2              754292        382927           50.77%             0 /  0 /  0
+    M3             1208980        724647           59.94%             0 /  0 /  0
+    Total          6487211       2325168           35.84%             0 /  0 /  0
+    clock nets 8687, leaf nets without a rule 4004, given the double-width rule here 0
+    end of stage, ss: setup wns -1.5 ps, tns -1.5 ps, hold wns -28.1 ps, tns -600.9 ps
+    end of stage, ff: setup wns 287.1 ps, tns 0.0 ps, hold wns -28.6 ps, tns -2170.8 ps
+    max slew violations 851, max capacitance 0
+
+The slew misses are estimates from the global routes: 418 of them lie in the loader, and the worst (1.3 ns against 320 ps, ``build/diag/slew_grt.txt``) are AO22 inputs in four PEs of row 0. They and the hold misses are left for the ECO stage on extracted parasitics.
+
 drt-6s: the stores' pins
 ------------------------
 

@@ -105,7 +105,8 @@ foreach macro $macros {
   }
 }
 
-# macros: banks in one line, even rows upright and odd rows mirrored, stores on their side
+# macros: banks in one line, even rows upright and odd rows mirrored, stores standing with their pin
+# edges facing each other (the program store mirrored on the west, the result store upright on the east)
 set bank_bottoms {}
 foreach macro $macros {
   set name [$macro getName]
@@ -125,8 +126,10 @@ foreach macro $macros {
     if {!$inside} {
       fail "$name lies outside the stripe of row $row"
     }
+  } elseif {$master eq "fakeram7_256x32"} {
+    set wanted MY
   } else {
-    set wanted R270
+    set wanted R0
   }
   if {$orient ne $wanted} {
     fail "$name is $orient, not $wanted"

@@ -162,17 +162,19 @@ set program_height [expr {double([[$program_store getMaster] getHeight]) / $dbu}
 set result_width [expr {double([[$result_store getMaster] getWidth]) / $dbu}]
 set result_height [expr {double([[$result_store getMaster] getHeight]) / $dbu}]
 
-# central block on the south edge, both stores lying on their side with pins facing north
+# central block on the south edge, the stores standing at its two sides with their pin edges facing the
+# logic between them: their M4 pins then leave east or west along M4, as the banks' do (lying on their
+# side, with the pin edge to the north, no pin had an access point)
 set central_width [snap $central_block_width $site_width]
 set central_left [snap [expr {($core_width - $central_width) / 2}] $site_width]
 set central_right [expr {$central_left + $central_width}]
-if {$program_height + $result_height + 4 * $macro_halo > $central_width} {
+if {$program_width + $result_width + 4 * $macro_halo > $central_width} {
   error "central block too narrow for the two stores"
 }
 set store_footprint [expr {($program_height + 2 * $macro_halo) * ($program_width + 2 * $macro_halo) \
   + ($result_height + 2 * $macro_halo) * ($result_width + 2 * $macro_halo)}]
 set central_height [expr {([dict get $region_area central] / $region_density + $store_footprint) / $central_width}]
-set central_height [expr {max($central_height, $result_width + 2 * $macro_halo + 10 * $row_height)}]
+set central_height [expr {max($central_height, max($program_height, $result_height) + 2 * $macro_halo + 4 * $row_height)}]
 set central_height [snap [expr {$central_height + $row_height / 2}] $row_height]
 
 # banks at mid-height, below the notch and above the central block
@@ -269,9 +271,9 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   place_at [dict get $banks [expr {2 * $pair + 1}]] $middle $bank_bottom MY
 }
 set program_x [snap [expr {$central_left + $macro_halo}] $site_width]
-set result_x [snap [expr {$central_right - $macro_halo - $result_height}] $site_width]
-place_at $program_store $program_x 0.0 R270
-place_at $result_store $result_x 0.0 R270
+set result_x [snap [expr {$central_right - $macro_halo - $result_width}] $site_width]
+place_at $program_store $program_x 0.0 MY
+place_at $result_store $result_x 0.0 R0
 
 # keep-outs, taps and end caps
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \

@@ -141,11 +141,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells {fakeram_256x128} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid banks -layers {M4 M5}
 
-# stores on their side: their M4 pins run north-south, so M5 straps are laid right over every other pin
+# stores, standing like the banks: their M4 pins cross the core M5 straps
 define_pdn_grid -name stores -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram7_256x32} -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid stores -layer M5 -width 0.12 -spacing 0.264 -pitch 1.536 -offset 0.372 -starts_with POWER
 add_pdn_connect -grid stores -layers {M4 M5}
-add_pdn_connect -grid stores -layers {M5 M6}
 
 # the blockage starts just inside the notch, so that the last rails below and beside it keep their vias
 set blockage [list [expr {round(($notch_left + 0.1) * $dbu)}] [expr {round(($notch_bottom + 0.1) * $dbu)}] [$die xMax] [$die yMax]]
