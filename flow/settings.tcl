@@ -52,12 +52,10 @@ set route_hold_margin 10
 set rail_via_pitch 0.54
 # detailed routing stops after this many passes; what is left is reported and goes to the ECO stage
 set route_end_iterations 30
-# The stores lie on their side, so their M4 pins face north while M4 runs east-west, and the router finds
-# no access point for them (DRT-0073 on rd_out[0], then on rd_out[1] once that was set aside, in both
-# stores; seen at full size only, since the 2-row build left these pins unconnected). Their signal pins are
-# left open in this floorplan until the stores are turned to face the logic with their pin edge
-# (runs/route6.rst).
-set route_unreached_masters {fakeram_256x64 fakeram7_256x32}
+# Masters whose pins the router cannot reach; their pins are set aside for the route and left open. The
+# routed run drt-6s (commit 80dcb36) needed {fakeram_256x64 fakeram7_256x32}, since the stores lay on their
+# side with their M4 pins facing north; they now stand like the banks (runs/route6.rst).
+set route_unreached_masters {}
 # Extra passes of global routing against overflow before the router takes the rule off a congested clock net
 # and tries again; at full size each pass took 40 to 100 s, and the stock 50 kept the first attempt going
 # for over half an hour where a trial with 3 ended clean.
