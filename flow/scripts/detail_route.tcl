@@ -16,6 +16,10 @@ set_thread_count $::env(FLOW_THREADS)
 # Pins for which the router finds no access point stop it (DRT-0073). The signal pins of the macros named
 # in the settings (clock pins too) are taken off their nets for the route and put back after it, so that the netlist
 # stays whole and the layout shows them as opens; the report counts them.
+# a trial may name them in the environment
+if {[info exists ::env(ROUTE_UNREACHED_MASTERS)]} {
+  set route_unreached_masters $::env(ROUTE_UNREACHED_MASTERS)
+}
 set unreached {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $route_unreached_masters} {
@@ -26,6 +30,16 @@ foreach inst [$block getInsts] {
       lappend unreached [list $iterm [$iterm getNet] [$inst getName]/[[$iterm getMTerm] getName]]
       $iterm disconnect
     }
+  }
+}
+# A net left with one pin has guides that visit no pin (DRT-0222), so its last pin is set aside too.
+foreach entry $unreached {
+  set net [lindex $entry 1]
+  set rest [$net getITerms]
+  if {[llength $rest] == 1 && [llength [$net getBTerms]] == 0} {
+    set iterm [lindex $rest 0]
+    lappend unreached [list $iterm $net [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    $iterm disconnect
   }
 }
 detailed_route -output_drc $report_dir/detail_route_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations

@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Placed layout, run dpl-6s](runs/place6/placed.png)
 
-The design is **not signed off**. It has been taken through detailed placement, where setup at SS with ideal clocks is met (+49.1 ps), and through a clock tree, after which setup at SS is still met (+45.5 ps) but hold at FF needs repair and the skew and insertion targets are missed. Routing, GDS, power, IR drop and the full sign-off run are still to come, and the targets that need them are open below.
+The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow must run again from the floorplan. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +49.1 ps after detailed placement, ideal clocks; +45.5 ps after the clock tree, propagated, before hold repair | dpl-6s, cts-6s, 9ce54e2 | open: hold repair, routing |
-| Hold at FF | 0 ps | -65.8 ps after the tree, before repair | cts-6s, 9ce54e2 | open |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +45.5 ps after the clock tree, propagated; +19.8 ps after hold repair; -1.5 ps (one path) with parasitics from the global routes | cts-6s, hold-6s, grt-6s; 594211a, 1ce7ef5 | open: not routed |
+| Hold at FF | 0 ps | -65.8 ps after the tree; +7.8 ps after hold repair (placement parasitics); -28.6 ps with parasitics from the global routes | cts-6s, hold-6s, grt-6s; 594211a, 1ce7ef5 | open: not routed |
 | Fabric clock, asynchronous | 2.5 ns | met after detailed placement | dpl-6g, 2956ab6 | open: not routed |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
@@ -27,7 +27,7 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, 9ce54e2 | met |
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement | dpl-6s, 9ce54e2 | met |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
-| Layers | M1-M7 signal, M8-M9 power | set in the flow; not routed yet | | open |
+| Layers | M1-M7 signal, M8-M9 power | global routes on M2-M7, power grid to M9 | grt-6s, 1ce7ef5 | open: not routed |
 | Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | not measured (no routed database) | | open |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | sign-off bench, 9ce54e2 | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | sign-off bench, 6908738 | met |
@@ -69,9 +69,12 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
-- The clock tree misses skew at SS (85.4 ps against 80) and insertion (511 ps against 350). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops (`runs/cts6.rst`). Hold at FF reads -65.8 ps after the tree. On the previous RTL's tree the hold repair found 13,986 endpoints within its 10 ps margin and had not printed its first progress line after 25 minutes, and a full setup repair did not finish its first pass either; the flow therefore repairs drive and hold only after the tree and at global routing (`cts_setup_repair`, `route_setup_repair` in `flow/settings.tcl`), and the hold repair at this size is still to be made to finish.
-- Routing, GDS, power, IR drop and the full `signoff run` have not yet been made at full size. On the 2-row trial build (55,000 cells), detailed routing reached 30% of its first pass in 41 minutes at 18 GB, with no global-route overflow and 21% track usage, so the router's cost, not congestion, must be cut before the full-size run. The route, fill, final and ECO stages have run only on that trial build.
+- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b), and on that floorplan the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, which the next placement must judge. A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) was started to measure the router's pace at full size; it cannot finish within this pass.
+- Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
+- The clock tree misses skew at SS (85.4 ps against 80) and insertion (511 ps against 350). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops (`runs/cts6.rst`).
+- The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
+- Sign-off's `rtl` check cannot read the RTL: its reader infers the loader's transpose buffer, whose 64 words are written on their own gated clocks, as one memory that Yosys's `memory_map` leaves unmapped (`pea:rtl` in `signoff/pending`, with `tool:`). Standing in: the bench on the synthesized and final netlists (sign-off gatesim, 18 of 18) and the netlist against the synthesized one (equiv, 6 of 6), both run on the database after hold repair.
 - Sign-off's mutant check passes its bars (28 of 30, 17 of 20 in the default draw; 27 of 30 and 19 of 20 with `--seed 2`). The survivors, each argued to be invisible at the ports, are listed with their reasons in `tb/README.rst`.
 - The nine bench runs took 44 s together on a loaded machine, over the 40 s aim (about 9 s alone).
 - The size is 2.7 times the requirements' estimate of 52,000 cells. The locked setting of 104,000 cells lets the size check pass, which the estimate would not (`planned_cells` in `signoff/pending`).
-- `make ci` took about 37 minutes in its last rehearsal, most of it synthesis and global placement at full size, against an aim of 20.
+- `make ci` took about 37 minutes in its last rehearsal, most of it synthesis and global placement at full size, against an aim of 20; the CI of the last landing took 2,115 s. `.ci/run` was not rehearsed again in a fresh clone after this pass's flow changes.
