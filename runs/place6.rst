@@ -85,3 +85,20 @@ Every setup miss after the cts-6g tree was a register-file write launched by a r
     slvt share 20.6% (29876 of 144753 cells)
 
 The one endpoint short after global placement was ``pix_ready``, whose scan multiplexer saw the unbuffered ``scan_en`` before the drive repair of detailed placement. After detailed placement the worst path runs from a row's bank-write flag to its bank (+49.1 ps), and the operand-select paths have left the top of the list. ``scripts/check_floorplan.tcl``: 57.4% utilization over the notched core, every stripe between 55.7% and 55.9%, 16 chains of 1,516 or 1,517 flip-flops (24,267 scan flip-flops, one lockup latch). ``place6/placed.png`` shows dpl-6s: stripes in blue, the banks and the two stores in red, and the empty notch at the upper right.
+
+dpl-6u: the stores standing
+---------------------------
+
+``make place`` of commit 251e44b (floorplan with the stores standing at the two sides of the central block, their pin edges facing each other) on the synthesized netlist of 9ce54e2, 6 threads while a routing trial used 8. From ``floorplan.txt``, ``global_place_timing.txt``, ``detail_place_timing.txt`` and ``scripts/check_floorplan.tcl``::
+
+    central block 90.018 x 45.090 um at x 105.462, banks from y 58.320, channel 0.810 um
+    central  x 106.542 to 196.560, y 1.080 to 46.170, free area 2779 um2, cells after scan swap 752 um2, density 27.1%
+    after repair: wns -14.1 ps, tns -14.1 ps                      (global placement)
+    after legalization: wns 6.6 ps, tns 0.0 ps
+    after setup repair and legalization: wns 51.6 ps, tns 0.0 ps
+    cells outside their region after legalization: 308
+    slvt share 20.6% (29872 of 144768 cells)
+    utilization 57.5% over the notched core, stripes 55.7% to 55.9%
+    check_floorplan: pass
+
+Against dpl-6s (stores on their side): +51.6 ps against +49.1 ps after legalization and repair, 308 cells outside their region against 366, the same SLVT share. The taller central block (45.09 um against 29.43 um) narrows the five channels between the stripes from 5.40 um to 0.81 um, and its own density falls to 27.1%; the picture (``place6u/placed.png``) shows the slivers beside the central block empty, as before. Whether the narrow channels hold the clock and hold buffers is for the tree and routing of this database to show.

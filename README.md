@@ -2,9 +2,9 @@
 
 Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip's logic die: 6 rows of 8 SIMD processing elements, one 256 x 128 SRAM bank per row, a sequencer with a 256 x 32 program store, a window loader on a 128-bit pixel stream, a result reducer with a 256 x 64 result store on a 64-bit result stream, and an AHB-Lite control port on its own clock. It finds corners with a Harris score and tracks them by full-search block matching. It is built flat in ASAP7 for 900 MHz at the slow corner, with its own Yosys and OpenROAD flow driven by make.
 
-![Placed layout, run dpl-6s](runs/place6/placed.png)
+![Placed layout with the stores standing, run dpl-6u](runs/place6u/placed.png)
 
-The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow must run again from the floorplan. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
+The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check passing); the tree, routing and sign-off of that database are next. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -24,7 +24,7 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF | cts-6s, 9ce54e2 | missed at SS |
 | Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) | cts-6s, 9ce54e2 | missed |
 | SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree | dpl-6s, cts-6s, 9ce54e2 | met |
-| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, 9ce54e2 | met |
+| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement | dpl-6s, 9ce54e2 | met |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
 | Layers | M1-M7 signal, M8-M9 power | global routes on M2-M7, power grid to M9 | grt-6s, 1ce7ef5 | open: not routed |
@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
-- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b), and on that floorplan the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, which the next placement must judge. A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) was started to measure the router's pace at full size; it cannot finish within this pass.
+- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
 - The clock tree misses skew at SS (85.4 ps against 80) and insertion (511 ps against 350). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops (`runs/cts6.rst`).
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
