@@ -23,6 +23,7 @@ dpl-6s     6        detailed placement  +49.1      0            \-      \-      
 cts-6s     6        clock tree          +45.5      0            -65.8   \-        \-     19,271 (synth)
 hold-6s    6        hold repair         +19.8      0            +7.8    \-        \-     19,271 (synth)
 grt-6s     6        global route        -1.5       -1.5         -28.6   0         \-     19,271 (synth)
+drt-6s     6        detailed route      \-         \-           \-      \-        \-     19,271 (synth)
 place-6u   6        global placement    -14.1      -14.1        \-      \-        \-     19,271 (synth)
 dpl-6u     6        detailed placement  +51.6      0            \-      \-        \-     19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
@@ -35,4 +36,4 @@ cts-6g and cts-6x are trees on the dpl-6g database, before repair, with hold at 
 
 hold-6s is the repair stage after the cts-6s tree (commit 594211a): bulk hold repair by delay cells, then the resizer, with propagated clocks and placement parasitics, recorded in ``cts6.rst``. grt-6s is the global route of commit 1ce7ef5 on it, with parasitics from the global routes and no repair in the stage (``route6.rst``); its hold figure is at FF and 851 nets exceed the slew limit there (418 of them in the loader). From hold-6s on the cell-area column still gives the synthesized area; the cell count after hold-6s is 164,505. drt-2 and drt-2t, routes of the 2-row trial build, are recorded in ``route6.rst`` and not in this table, which holds full-size runs.
 
-place-6u and dpl-6u are the flow of commit 251e44b (the stores standing with their pin edges facing each other) on the synthesized netlist of 9ce54e2, 6 threads beside a routing trial, recorded in ``place6.rst``. drt-6s, detailed routing on grt-6s, did not finish: see ``route6.rst``.
+place-6u and dpl-6u are the flow of commit 251e44b (the stores standing with their pin edges facing each other) on the synthesized netlist of 9ce54e2, 6 threads beside a routing trial, recorded in ``place6.rst``. drt-6s, detailed routing on grt-6s, stopped in pin access on the stores; a trial with their pins set aside was stopped at 50% of its first pass (39,724 violations counted at 30%), so it has no figures here: see ``route6.rst``.
