@@ -88,3 +88,18 @@ Fix: ``flow/scripts/hold_fix.tcl`` gives each endpoint its own chain of ``HB1xp6
     cells outside their region after legalization: 600
 
 The resizer then found one endpoint left and inserted one buffer. Setup fell from +45.5 to +19.8 ps: the worst path (``cts_paths.txt``) now runs from ``gen_row[5].u_row.r1_write_word_reg`` to an SRAM input of its bank through a chain cell (``HB1xp67`` driving 5.3 fF of SRAM pin, 72 ps). 164,505 cells were legalized.
+
+cts-6u and hold-6u: the tree with the stores standing
+-----------------------------------------------------
+
+``make cts`` of commit 91cabb8 on the dpl-6u database, 6 threads. From ``cts_timing.txt``, ``cts_hold_fix.txt`` and ``scripts/targets.sh`` on ``8_cts_tree.odb``::
+
+    after tree: setup wns -55.8 ps, tns -183.6 ps, hold wns ff -95.7 ps, ss -130.4 ps
+    core insertion at SS 450.3 to 575.4 ps, skew 125.1 ps; at FF 284.4 to 374.3 ps, skew 90.0 ps
+    round 1: 10954 endpoints within 10 ps of hold at SS or FF; 10954 chains of 12607 delay cells; 3 chains shortened and 0 endpoints left for setup
+      cells stepped down where setup could not carry them: 27
+      after legalization: hold wns ff -0.5 ps, ss 16.6 ps, setup wns ss -51.2 ps
+    round 2: 49 endpoints within 10 ps of hold at SS or FF; 42 chains of 42 delay cells; 7 chains shortened and 7 endpoints left for setup
+      after legalization: hold wns ff 5.8 ps, ss 16.6 ps, setup wns ss -51.2 ps
+
+The same tree settings on the standing stores' placement gave 125.1 ps of skew at SS against 85.4 ps on cts-6s, and 575.4 ps of insertion against 511.3 ps, and setup after the tree fell from +45.5 to -55.8 ps. The cause was not traced in this pass; the narrower channels (0.81 um against 5.40 um), where the tree's buffers and the free flip-flops' branches found room before, are the first suspect. After the two rounds of delay cells hold was met at both corners (+5.8 ps at FF, +16.6 ps at SS), short of the 10 ps margin at FF; the resizer's pass for the rest was still running when this record was written.

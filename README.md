@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Placed layout with the stores standing, run dpl-6u](runs/place6u/placed.png)
 
-The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check passing); the tree, routing and sign-off of that database are next. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
+The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check and early sign-off passing) and its clock tree (cts-6u), where setup fell to -55.8 ps and skew rose to 125 ps for a cause still to be traced; routing and sign-off of that database are next. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -21,8 +21,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Modes | func, shift at 100 MHz | both SDCs read by early sign-off | early-6, 0366f45 | constrained |
 | Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the previous RTL's tree database (`make scan-shift`, 16 of 16 chains, no mismatch) | dpl-6s, cts-6x | met |
 | Clock gating throughout | every enabled group | 1,883 clock gates; 84.5% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | cts-6s, 9ce54e2 | met |
-| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF | cts-6s, 9ce54e2 | missed at SS |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) | cts-6s, 9ce54e2 | missed |
+| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 125.1 ps at SS, 90.0 ps at FF with the stores standing | cts-6s, 9ce54e2; cts-6u, 91cabb8 | missed |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) on the previous floorplan; 450.3 to 575.4 ps with the stores standing | cts-6s, 9ce54e2; cts-6u, 91cabb8 | missed |
 | SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree | dpl-6s, cts-6s, 9ce54e2 | met |
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement | dpl-6s, 9ce54e2 | met |
@@ -71,7 +71,7 @@ Open items of the sign-off stand in `signoff/pending`, each with its figure and 
 
 - No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
-- The clock tree misses skew at SS (85.4 ps against 80) and insertion (511 ps against 350). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops (`runs/cts6.rst`).
+- The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-51.2 ps after hold repair), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
 - Sign-off's `rtl` check cannot read the RTL: its reader infers the loader's transpose buffer, whose 64 words are written on their own gated clocks, as one memory that Yosys's `memory_map` leaves unmapped (`pea:rtl` in `signoff/pending`, with `tool:`). Standing in: the bench on the synthesized and final netlists (sign-off gatesim, 18 of 18) and the netlist against the synthesized one (equiv, 6 of 6), both run on the database after hold repair.
 - Sign-off's mutant check passes its bars (28 of 30, 17 of 20 in the default draw; 27 of 30 and 19 of 20 with `--seed 2`). The survivors, each argued to be invisible at the ports, are listed with their reasons in `tb/README.rst`.
