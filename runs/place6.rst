@@ -101,4 +101,4 @@ dpl-6u: the stores standing
     utilization 57.5% over the notched core, stripes 55.7% to 55.9%
     check_floorplan: pass
 
-Against dpl-6s (stores on their side): +51.6 ps against +49.1 ps after legalization and repair, 308 cells outside their region against 366, the same SLVT share. The taller central block (45.09 um against 29.43 um) narrows the five channels between the stripes from 5.40 um to 0.81 um, and its own density falls to 27.1%; the picture (``place6u/placed.png``) shows the slivers beside the central block empty, as before. Whether the narrow channels hold the clock and hold buffers is for the tree and routing of this database to show.
+Against dpl-6s (stores on their side): +51.6 ps against +49.1 ps after legalization and repair, 308 cells outside their region against 366, the same SLVT share. The taller central block (45.09 um against 29.43 um) narrows the five channels between the stripes from 5.40 um to 0.81 um, and its own density falls to 27.1%; the picture (``place6u/placed.png``, drawn by ``make picture`` with ``scripts/layout_geometry.tcl`` and ``scripts/layout_picture.py`` from ``7_dpl.odb``) shows the slivers beside the central block empty, as before. Whether the narrow channels hold the clock and hold buffers is for the tree and routing of this database to show.
