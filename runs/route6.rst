@@ -45,7 +45,7 @@ Detailed routing of the full-size global routes (``9_grt.odb`` of commit 1ce7ef5
 
 The two stores lie on their side (R270), so their M4 pins, 24 x 24 nm squares inside an M4 obstruction that covers the whole macro, sit on the north edge while M4 runs east-west: no M4 wire can leave such a pin, and the ``VIA45`` landing (46 nm in x) overhangs the pin into the obstruction. Five pin-access trials on the same database (``pin_access`` alone, ``build/diag/pa_test.tcl`` and ``pa_move.tcl``, about three minutes each) failed on the same two pins: with the core M5 strap 16 nm beside the result store's pin taken out (``build/diag/clear_store_pins.tcl``), with ``-via_access_layer M6``, with ``-via_in_pin_bottom_layer M4 -via_in_pin_top_layer M5``, with ``-min_access_points 1``, and with both stores moved by 24 nm east or north. With the two pins taken off their nets, the router stopped on ``rd_out[1]`` of both stores, and with every signal pin taken off, on their ``clk`` pins: each pin that the router tried next failed the same way, as the geometry above predicts for every pin on that edge. The 2-row build had routed because its stores' pins were all unconnected there.
 
-The fix is in the floorplan: the stores must stand with their pin edge vertical (R0 or MY, pins facing the logic), where M4 leaves each pin westward or eastward as it does for the banks. That changes the central block's shape and every stage after the floorplan, so it is the first change of the next pass. For this pass, ``detail_route.tcl`` takes every non-supply pin of the two stores off its net for the route and puts it back after (``route_unreached_masters``), so that the netlist is whole and the layout shows those pins as opens.
+The fix is in the floorplan: the stores must stand with their pin edge vertical (R0 or MY, pins facing the logic), where M4 leaves each pin westward or eastward as it does for the banks. That changes the central block's shape and every stage after the floorplan, and it was made next (commit 251e44b, dpl-6u in ``place6.rst``). For the routing trials of the old floorplan, ``detail_route.tcl`` took every non-supply pin of the two stores off its net for the route and put it back after (``route_unreached_masters``, now empty, or ``ROUTE_UNREACHED_MASTERS`` in the environment), so that the netlist stays whole and the layout would show those pins as opens.
 
 The first try (commit 1ce7ef5, 14 threads) spent 12 minutes in pin access (2 h 47 min of CPU time for 1,239 unique instances) and then stopped on the stores. With the stores' pins taken off their nets, a second try stopped in guide reading on nets left with one pin (``DRT-0222 Pin hold_fix_1_12247_24607/Y is not visited by any guide``, the chain cells and a tie cell that drive only store inputs), so such a net's last pin is now set aside too (commit 64fc5ab).
 

@@ -77,4 +77,4 @@ Open items of the sign-off stand in `signoff/pending`, each with its figure and 
 - Sign-off's mutant check passes its bars (28 of 30, 17 of 20 in the default draw; 27 of 30 and 19 of 20 with `--seed 2`). The survivors, each argued to be invisible at the ports, are listed with their reasons in `tb/README.rst`.
 - The nine bench runs took 44 s together on a loaded machine, over the 40 s aim (about 9 s alone).
 - The size is 2.7 times the requirements' estimate of 52,000 cells. The locked setting of 104,000 cells lets the size check pass, which the estimate would not (`planned_cells` in `signoff/pending`).
-- `make ci` took about 37 minutes in its last rehearsal, most of it synthesis and global placement at full size, against an aim of 20; the CI of the last landing took 2,115 s. `.ci/run` was not rehearsed again in a fresh clone after this pass's flow changes.
+- `make ci` took about 37 minutes in its last rehearsal, most of it synthesis and global placement at full size, against an aim of 20; the last CI run took 2,115 s. `.ci/run` was not rehearsed again in a fresh clone after this pass's flow changes.
