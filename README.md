@@ -71,7 +71,7 @@ Open items of the sign-off stand in `signoff/pending`, each with its figure and 
 
 - No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
-- The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-51.2 ps after hold repair), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
+- The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
 - Sign-off's `rtl` check cannot read the RTL: its reader infers the loader's transpose buffer, whose 64 words are written on their own gated clocks, as one memory that Yosys's `memory_map` leaves unmapped (`pea:rtl` in `signoff/pending`, with `tool:`). Standing in: the bench on the synthesized and final netlists (sign-off gatesim, 18 of 18) and the netlist against the synthesized one (equiv, 6 of 6), both run on the database after hold repair.
 - Sign-off's mutant check passes its bars (28 of 30, 17 of 20 in the default draw; 27 of 30 and 19 of 20 with `--seed 2`). The survivors, each argued to be invisible at the ports, are listed with their reasons in `tb/README.rst`.
