@@ -107,4 +107,4 @@ The same tree settings on the standing stores' placement gave 125.1 ps of skew a
     after repair: setup wns -52.2 ps, tns -166.0 ps, hold wns ff 8.2 ps, ss 16.4 ps
     cells outside their region after legalization: 517
 
-Setup stays missed by 52.2 ps on 8_cts.odb of this floorplan, which the next pass must mend before routing.
+Setup stays missed by 52.2 ps on 8_cts.odb of this floorplan, which the next pass must mend before routing. The worst paths in ``cts_paths.txt`` run from the row register ``gen_row[5].u_row.r2_base_opr_reg`` to the accumulators of PEs 6 and 7 of row 5 (-52.2 ps on ``acc[23]``), and others end on the SRAM of row 0; the report lists only the twenty worst, so how many endpoints miss was not read.
