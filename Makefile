@@ -81,14 +81,15 @@ cts: place
 route: cts
 	$(call run_stage,global_route,$(PEA_BUILD)/8_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/thin_rail_vias.tcl \
-	  $(FLOW_DIR)/scripts/global_route.tcl,$(PEA_BUILD)/9_grt.odb,\
+	  $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/route_settings.tcl,$(PEA_BUILD)/9_grt.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 	$(call run_stage,detail_route,$(PEA_BUILD)/9_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/detail_route.tcl,$(PEA_BUILD)/10_drt.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
 eco: route
 	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl \
+	  $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 final: eco
 	$(call run_stage,final,$(PEA_BUILD)/11_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/final.tcl,\

@@ -108,3 +108,16 @@ The same tree settings on the standing stores' placement gave 125.1 ps of skew a
     cells outside their region after legalization: 517
 
 Setup stays missed by 52.2 ps on 8_cts.odb of this floorplan, which the next pass must mend before routing. The worst paths in ``cts_paths.txt`` run from the row register ``gen_row[5].u_row.r2_base_opr_reg`` to the accumulators of PEs 6 and 7 of row 5 (-52.2 ps on ``acc[23]``), and others end on the SRAM of row 0; the report lists only the twenty worst, so how many endpoints miss was not read.
+
+setup-6u: the six endpoints left short by the standing stores' tree
+-------------------------------------------------------------------
+
+Read from ``cts_paths.txt`` of hold-6u: the worst path launches at 516 ps from the free flip-flop ``gen_row[5].u_row.r2_base_opr_reg`` and is captured at 525.8 ps by a gated accumulator of PE 7 of the same row, so the two ends of the path are within 10 ps of each other on the tree and skew is not its cause. The data path spends 303 ps from the register's clock pin to the first PE gate: the register (``SDFHx1``) drives an ``INVx4`` with a fanout of 22, which drives two ``load_slew`` buffers in series (fanout 19 each, 74 and 75 ps) before the PE's own buffer, and the 24-bit accumulate follows. With ideal clocks at detailed placement the same path met with about 50 ps to spare; on the tree, with 5% derates on about 520 ps of insertion at each end, it misses.
+
+A trial of the resizer on ``8_cts.odb`` of hold-6u (``repair_timing -setup``, placement parasitics, 8 threads) found 6 endpoints with setup violations and mended them in seven moves, one buffer removed and five gates resized::
+
+    before: wns -52.2 ps, tns -166.0 ps, hold ff +8.2 ps
+    after repair: wns +11.5 ps, tns 0.0 ps
+    after legalization: wns +11.3 ps, hold ff +10.0 ps, ss +16.6 ps
+
+The trial asked for a 5 ps margin and spent the rest of its 520 s in passes that changed nothing; with no margin the repair ends once the endpoints are met. The global-route stage now runs this repair before it routes (``route_presetup_repair`` in ``flow/route_settings.tcl``), with placement parasitics so that no buffer reroutes. The tree's skew and insertion misses stand as before.

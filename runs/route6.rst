@@ -62,3 +62,22 @@ The third try, with the stores' pins set aside (``ROUTE_UNREACHED_MASTERS``), ra
                50%           1:06:02, 29.9 GB
 
 Against drt-2t on the 2-row build at the same thread count, each tenth takes about 1.6 times as long, about the ratio of the dies' bounding boxes (61,459 against 39,853 um2), and memory about twice as much; the same slow stretch from 20% to 40% appears. At that pace the first pass at full size would take a little over two hours at 8 threads, at under 35 GB, before the passes that repair its violations: an estimate, since the pass was not seen to its end.
+
+grt-6u: global routing of the standing stores' floorplan
+--------------------------------------------------------
+
+``make route`` on the hold-6u database (``8_cts.odb`` of commit 91cabb8), 12 threads. Three tries:
+
+- Commit 269e5a8's stage on a copy of the database (4 threads): the router took the double-width rule off clock nets one or two at a time, each after five passes against overflow, 40 of them in 20 minutes, nearly all ``clknet_0_u_loader.gen_line[*].gen_column[*].pair_clk``; it was stopped. Its stage had also not yet repaired setup.
+- A trial with the rule taken off every clock net (``build/diag/gr_nondr.tcl``, 3 threads) routed without overflow in 1 minute 26 seconds. Every one of the 8,709 clock nets carried the tree stage's rule; the loader's 64 pair-clock root nets each join a clock gate to two buffers about 70 um apart in the loader's narrow stripe.
+- The stage now repairs setup with placement parasitics before it routes (``route_presetup_repair``; six endpoints, -52.2 ps to +11.3 ps after legalization, as in the setup-6u trial of ``cts6.rst``) and takes the rule off every net below a clock gate (``clock_rule_below_gates 0``, both in ``flow/route_settings.tcl``). With 5 passes the route ended with 50 gcells over by one track and no ruled net to free there; with 15 passes (a trial on a copy, then the stage) it ended clean in 6.
+
+From ``global_route_usage.txt`` and ``global_route_timing.txt`` of the stage, 22 minutes in all (9 of them in the setup repair, 7.6 in routing)::
+
+    clock nets 8709, leaf nets without a rule 4002, nets below a clock gate without a rule 4303
+    Total          6479102       2225448           34.35%             0 /  0 /  0
+    end of stage, ss: setup wns -22.9 ps, tns -77.3 ps, hold wns -10.4 ps, tns -15.8 ps
+    end of stage, ff: setup wns 264.2 ps, tns 0.0 ps, hold wns -22.7 ps, tns -510.5 ps
+    max slew violations 281, max capacitance 0
+
+The 404 nets from the clock ports to the gates and to the free flip-flops' leaves keep the rule. The worst setup path is still the row-5 operand base register's fanout (``load_slew9336`` and ``load_slew9335`` in series); it and the hold and slew misses go to the ECO stage on extracted parasitics. Detailed routing started from this database.

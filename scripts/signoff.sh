@@ -28,6 +28,9 @@ step() {
 
 # the sign-off command reads files under $build; patience for a block of this size
 step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs"
+# static IR drop at the slow and fast corners too, by the same limit; each in a folder of its own
+step ir-ss signoff run signoff/pea.toml -D build="$build" -D power_corner=SS --only power,ir --out build/signoff/pea_ss -j "$jobs"
+step ir-ff signoff run signoff/pea.toml -D build="$build" -D power_corner=FF --only power,ir --out build/signoff/pea_ff -j "$jobs"
 step scan-shift env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh
 step scan-shift-fault env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh --fault
 step fourstate scripts/fourstate.sh

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set checkpoint 10_drt.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
+source $script_dir/../eco_settings.tcl
 source $script_dir/fill.tcl
 set block [ord::get_db_block]
 
@@ -72,8 +73,8 @@ global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use {HB*xp67_ASAP7_75t_SL}
 repair_design
-if {$route_setup_repair} {
-  repair_timing -setup -setup_margin 0
+if {$route_setup_repair || $eco_setup_repair} {
+  repair_timing -setup -setup_margin 0 -verbose
 }
 source $script_dir/hold_fix.tcl
 lassign [hold_fix_round 5 $route_hold_margin $cts_hold_setup_margin 60000] hold_endpoints hold_chains hold_cells hold_limited hold_skipped

@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set checkpoint 8_cts.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
+source $script_dir/../route_settings.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
@@ -12,6 +13,33 @@ lassign [thin_rail_vias $block $rail_via_pitch] rail_arrays rail_cuts_before rai
 set handle [open $report_dir/global_route_rail_vias.txt w]
 puts $handle "M1-M2 rail via arrays rebuilt at $rail_via_pitch um: $rail_arrays arrays, $rail_cuts_before V1 cuts before, $rail_cuts_after after"
 close $handle
+
+# setup repair before routing, with placement parasitics
+# On the standing stores' tree (hold-6u) six endpoints missed setup by up to 52.2 ps, led by a row's operand
+# base register that fans out to all eight PEs of its row through a chain of two slew buffers. A trial of the
+# resizer on that database mended them in seven moves (one buffer removed, five gates resized). The repair
+# runs here, where the parasitics are the placement's, so that no buffer reroutes; its moves are legalized
+# before the router starts.
+if {$route_presetup_repair} {
+  estimate_parasitics -placement
+  set presetup_before [sta::worst_slack -max -corner ss]
+  unset_dont_use *_ASAP7_75t_SL
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -setup -setup_margin 0 -verbose
+  set_case_analysis 0 [get_ports scan_en]
+  set saved_regions [lift_regions]
+  detailed_placement
+  check_placement -verbose
+  restore_regions $saved_regions
+  set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL* *_ASAP7_75t_SL}
+  set_dont_use $dont_use_cells
+  estimate_parasitics -placement
+  set handle [open $report_dir/global_route_presetup.txt w]
+  puts $handle [format "setup repair before routing, placement parasitics: setup wns ss %.1f ps before, %.1f ps after legalization, tns %.1f ps; hold wns ff %.1f ps, ss %.1f ps" \
+    $presetup_before [sta::worst_slack -max -corner ss] [sta::total_negative_slack -max -corner ss] \
+    [sta::worst_slack -min -corner ff] [sta::worst_slack -min -corner ss]]
+  close $handle
+}
 
 # layers
 set top_layer [lindex $signal_layers end]
@@ -25,7 +53,13 @@ foreach {layer adjustment} $layer_adjustments {
 # routing then spent its extra iterations on overflow that only taking rules off could remove (a trial
 # with the tree's rules dropped by the router itself ended clean after 53 were taken off). Leaf nets, whose
 # every load is a register, a clock gate or an SRAM clock pin, lie within one cluster of 25 um, so they
-# lose their rule here; the nets above them keep it.
+# lose their rule here; the nets above them keep it. On the standing stores' floorplan the router still took
+# the rule off nets one or two at a time, each after five passes (40 in a first trial on hold-6u that was
+# stopped after 20 minutes, 11 in 23 passes in a second), nearly all of them the root nets of the loader's
+# gated pair clocks: 64 nets of three pins spanning about 70 um each in the loader's narrow stripe. With no
+# rule on any clock net the same database routed without overflow in 1.5 minutes (gr-nondr). Unless the
+# route settings say otherwise (clock_rule_below_gates), the nets below a clock gate therefore lose the rule
+# too, and the tree from the clock ports to the gates and to the free flip-flops' leaves keeps it.
 set widths {}
 set spacings {}
 foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_bottom_layer] end] {
@@ -38,6 +72,36 @@ set clock_rule [$block findNonDefaultRule clock_double_upper]
 set clock_nets 0
 set ruled_nets 0
 set leaf_nets 0
+set gated_nets 0
+# 1 when a clock net is driven from the output of a clock gate, directly or through buffers and inverters
+proc below_gate {net} {
+  global below_gate_memo
+  set name [$net getName]
+  if {[info exists below_gate_memo($name)]} {
+    return $below_gate_memo($name)
+  }
+  set below_gate_memo($name) 0
+  set result 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^ICG} [[$inst getMaster] getName]]} {
+      set result 1
+    } else {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set result [below_gate [$input getNet]]
+          break
+        }
+      }
+    }
+    break
+  }
+  set below_gate_memo($name) $result
+  return $result
+}
 foreach net [sta::find_all_clk_nets] {
   incr clock_nets
   set drives_tree 0
@@ -50,6 +114,9 @@ foreach net [sta::find_all_clk_nets] {
   if {!$drives_tree} {
     $net setNonDefaultRule NULL
     incr leaf_nets
+  } elseif {!$clock_rule_below_gates && [below_gate $net]} {
+    $net setNonDefaultRule NULL
+    incr gated_nets
   } elseif {[$net getNonDefaultRule] eq "NULL"} {
     $net setNonDefaultRule $clock_rule
     incr ruled_nets
@@ -144,7 +211,7 @@ if {$antenna_violations > 0} {
 
 # timing at both corners
 set handle [open $report_dir/global_route_timing.txt w]
-puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, given the double-width rule here $ruled_nets"
+puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, nets below a clock gate without a rule $gated_nets, given the double-width rule here $ruled_nets"
 puts $handle "overflow after the tree and after each repair round: [join $overflows {, }]"
 puts $handle [format "after the first route: setup wns %.1f ps, tns %.1f ps, hold wns ff %.1f ps, ss %.1f ps" {*}$before]
 foreach corner {ss ff} {

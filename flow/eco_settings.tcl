@@ -1,0 +1,6 @@
+# Settings read by the ECO stage only, kept apart so that a change here redoes the ECO and leaves the routed
+# database standing.
+
+# setup repair in the ECO stage, on extracted parasitics, where few endpoints are left (the resizer took seven
+# moves for six endpoints on hold-6u, and did not finish a pass where thousands missed)
+set eco_setup_repair 1

@@ -1,0 +1,12 @@
+# Settings read from global routing on. They are kept apart from settings.tcl, which every stage reads, so
+# that a change here redoes routing only and leaves the placed and clock-treed databases standing.
+
+# setup repair with placement parasitics before the global routes, for the few endpoints that the tree leaves
+# short (six on hold-6u, mended in seven moves)
+set route_presetup_repair 1
+# 0: clock nets below a clock gate route without the double-width rule, which the tree above the gates keeps
+set clock_rule_below_gates 0
+# Extra passes against overflow before the router takes the rule off a congested clock net; this replaces the
+# 5 of settings.tcl. With the rule kept only above the clock gates, 5 passes left 50 gcells over by one track
+# and the router found no ruled net there to free (grt-6u, first try).
+set route_congestion_iterations 15
