@@ -81,3 +81,23 @@ From ``global_route_usage.txt`` and ``global_route_timing.txt`` of the stage, 22
     max slew violations 281, max capacitance 0
 
 The 404 nets from the clock ports to the gates and to the free flip-flops' leaves keep the rule. The worst setup path is still the row-5 operand base register's fanout (``load_slew9336`` and ``load_slew9335`` in series); it and the hold and slew misses go to the ECO stage on extracted parasitics. Detailed routing started from this database.
+
+drt-6u: detailed routing of the standing stores' floorplan
+----------------------------------------------------------
+
+``make route FLOW_THREADS=12`` from an empty build folder on a new machine: synthesis to global routing took 1 hour 41 minutes, and the global-route stage's reports equal grt-6u's to the last figure (setup -22.9 ps, TNS -77.3 ps at SS, hold -22.7 ps at FF, 281 slew misses, overflow 0), so the flow repeats at this thread count. Detailed routing (``detail_route.tcl``, no pins set aside) took pin access in 5.5 minutes and then ran 19 of its 30 passes in about 4 hours, up to 44.7 GB (a 24 GB swap file was added to the machine, uncommitted). Violations after each pass, from the router's DRT-0199 lines, with each pass's time::
+
+    pass  0  66,633  23:24      pass 10   1,624   7:29
+    pass  1  16,709  31:18      pass 11   1,581   7:33
+    pass  2  14,703  26:44      pass 12   1,546   8:37
+    pass  3   3,965  18:07      pass 13   1,513   8:21
+    pass  4   2,740   8:40      pass 14   1,496   9:34
+    pass  5   2,283   7:23      pass 15   1,484  10:01
+    pass  6   2,067   6:36      pass 16   1,457  11:05
+    pass  7   1,879   6:24      pass 17   3,207  11:28
+    pass  8   1,768   6:42      pass 18   2,513  12:28
+    pass  9   1,693   6:59
+
+After pass 9 the count was nearly all ``Rect Only`` (M2 267, M4 585, M5 768 of 1,693); after pass 17, 2,393 of 3,207. The passes grew longer as the count stopped falling, and the eleven left could not end before the session did, so the run was stopped in pass 19: there is no routed database, DRC report or extracted timing from it.
+
+Diagnosis, by reasoning and one query, not yet confirmed by the router's report: the six banks have 267 signal pins each, 1,602 in all, close to the ``Rect Only`` count; M4 and M5 are rect-only layers in the ASAP7 technology. A query of ``9_grt.odb`` (``build/diag/pin_tracks.tcl``, not committed) shows the banks' M4 pins as 24 x 24 nm squares whose centres lie on M4 tracks (y = 12 + 48k nm) but off the M5 tracks in x (for example 30,110 nm, 2 nm off the grid), in both orientations; the result store's pins lie on the grid. An access by V4 to M5 at such a pin leaves a jog that a rect-only layer forbids, a fault reported against the router for macro pins off the grid on rect-only layers. The next step is to read the violations' places from the router's report on a shorter run (a limit of 5 passes gives the report in about 2 hours), and, if the bank pins are the cause, to place the banks so that their pins fall on the M5 grid, before ECO, final and the whole sign-off run.
