@@ -101,3 +101,5 @@ drt-6u: detailed routing of the standing stores' floorplan
 After pass 9 the count was nearly all ``Rect Only`` (M2 267, M4 585, M5 768 of 1,693); after pass 17, 2,393 of 3,207. The passes grew longer as the count stopped falling, and the eleven left could not end before the session did, so the run was stopped in pass 19: there is no routed database, DRC report or extracted timing from it.
 
 Diagnosis, by reasoning and one query, not yet confirmed by the router's report: the six banks have 267 signal pins each, 1,602 in all, close to the ``Rect Only`` count; M4 and M5 are rect-only layers in the ASAP7 technology. A query of ``9_grt.odb`` (``build/diag/pin_tracks.tcl``, not committed) shows the banks' M4 pins as 24 x 24 nm squares whose centres lie on M4 tracks (y = 12 + 48k nm) but off the M5 tracks in x (for example 30,110 nm, 2 nm off the grid), in both orientations; the result store's pins lie on the grid. An access by V4 to M5 at such a pin leaves a jog that a rect-only layer forbids, a fault reported against the router for macro pins off the grid on rect-only layers. The next step is to read the violations' places from the router's report on a shorter run (a limit of 5 passes gives the report in about 2 hours), and, if the bank pins are the cause, to place the banks so that their pins fall on the M5 grid, before ECO, final and the whole sign-off run.
+
+Correction, from the router's report of a two-pass run on the same ``9_grt.odb`` (``-droute_end_iter 1``; 16,709 violations, the same count as drt-6u's pass 1): of its ``Rect Only`` faults, 3,507 lie on clock nets (``clknet_*``; M2 1,212, M4 1,033, M5 764, M3 498) and about 270 on signal nets, and none within 1 um of a bank pin column. The bank-pin diagnosis above is therefore wrong; the faults follow the clock nets, whose rule and wiring are the next thing to examine.
