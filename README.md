@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Placed layout with the stores standing, run dpl-6u](runs/place6u/placed.png)
 
-The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check and early sign-off passing) and its clock tree (cts-6u), where setup fell to -55.8 ps and skew rose to 125 ps for a cause still to be traced; its global route is clean (grt-6u, overflow 0, setup -22.9 ps at SS). Detailed routing of it (drt-6u) stalled near 1,460 violations, nearly all `Rect Only` on M2, M4 and M5, in about the count of the banks' signal pins, whose centres lie off the M5 track grid; it was stopped in its 19th of 30 passes (`runs/route6.rst`). ECO, GDS and the whole sign-off run wait on that. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
+The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check and early sign-off passing) and its clock tree (cts-6u), where setup fell to -55.8 ps and skew rose to 125 ps for a cause still to be traced; its global route is clean (grt-6u, overflow 0, setup -22.9 ps at SS). Detailed routing of it (drt-6u) stalled near 1,460 violations, nearly all `Rect Only` on M2, M4 and M5, on clock nets by the router's report; it was stopped in its 19th of 30 passes (`runs/route6.rst`). ECO, GDS and the whole sign-off run wait on that. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -69,7 +69,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
-- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. The latest try, drt-6u on the standing stores' floorplan, passed pin access and fell from 66,633 violations to 1,457 in 16 passes, then stalled with `Rect Only` faults (likely at the banks' pins, which lie off the M5 grid; not yet located from the router's report) and was stopped (`runs/route6.rst`). Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
+- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. The latest try, drt-6u on the standing stores' floorplan, passed pin access and fell from 66,633 violations to 1,457 in 16 passes, then stalled with `Rect Only` faults (the router's report puts them on clock nets, not at the banks' pins) and was stopped (`runs/route6.rst`). Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
