@@ -10,3 +10,10 @@ set clock_rule_below_gates 0
 # 5 of settings.tcl. With the rule kept only above the clock gates, 5 passes left 50 gcells over by one track
 # and the router found no ruled net there to free (grt-6u, first try).
 set route_congestion_iterations 15
+# Rule of the clock nets above the gates, on the clock layers, as factors of each layer's width and spacing.
+# Double width was the first choice, but the detailed router left wide clock wires meeting narrow via
+# enclosures in L and T shapes, which the rectangle-only rule of M2 to M7 forbids (drt-6u: 3,507 Rect Only
+# faults on clock nets, stalled near 1,460 faults). The spacing is kept double against coupling; the width
+# is the layer's own, which is also what the tree stage's wire estimate (M5) assumes.
+set clock_rule_width_factor 1.0
+set clock_rule_spacing_factor 2.0

@@ -48,27 +48,29 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# clock wiring at double width and spacing on the clock layers, on the nets that drive other tree cells
+# clock wiring at double spacing on the clock layers, on the nets that drive other tree cells
 # The tree stage gives every clock net its own rule. At full size that left 8,687 ruled nets, and global
 # routing then spent its extra iterations on overflow that only taking rules off could remove (a trial
 # with the tree's rules dropped by the router itself ended clean after 53 were taken off). Leaf nets, whose
 # every load is a register, a clock gate or an SRAM clock pin, lie within one cluster of 25 um, so they
-# lose their rule here; the nets above them keep it. On the standing stores' floorplan the router still took
+# lose their rule here; the nets above them keep one. On the standing stores' floorplan the router still took
 # the rule off nets one or two at a time, each after five passes (40 in a first trial on hold-6u that was
 # stopped after 20 minutes, 11 in 23 passes in a second), nearly all of them the root nets of the loader's
 # gated pair clocks: 64 nets of three pins spanning about 70 um each in the loader's narrow stripe. With no
 # rule on any clock net the same database routed without overflow in 1.5 minutes (gr-nondr). Unless the
 # route settings say otherwise (clock_rule_below_gates), the nets below a clock gate therefore lose the rule
 # too, and the tree from the clock ports to the gates and to the free flip-flops' leaves keeps it.
+# Every ruled net is given this stage's rule, replacing the tree's, whose double width on every layer the
+# detailed router could not join to the vias without breaking the rectangle-only rule (drt-6u).
 set widths {}
 set spacings {}
 foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_bottom_layer] end] {
   set tech_layer [$tech findLayer $layer]
-  lappend widths $layer [expr {2.0 * [$tech_layer getWidth] / $dbu}]
-  lappend spacings $layer [expr {2.0 * [$tech_layer getSpacing] / $dbu}]
+  lappend widths $layer [expr {$clock_rule_width_factor * [$tech_layer getWidth] / $dbu}]
+  lappend spacings $layer [expr {$clock_rule_spacing_factor * [$tech_layer getSpacing] / $dbu}]
 }
-create_ndr -name clock_double_upper -width $widths -spacing $spacings
-set clock_rule [$block findNonDefaultRule clock_double_upper]
+create_ndr -name clock_upper -width $widths -spacing $spacings
+set clock_rule [$block findNonDefaultRule clock_upper]
 set clock_nets 0
 set ruled_nets 0
 set leaf_nets 0
@@ -117,7 +119,7 @@ foreach net [sta::find_all_clk_nets] {
   } elseif {!$clock_rule_below_gates && [below_gate $net]} {
     $net setNonDefaultRule NULL
     incr gated_nets
-  } elseif {[$net getNonDefaultRule] eq "NULL"} {
+  } else {
     $net setNonDefaultRule $clock_rule
     incr ruled_nets
   }
@@ -211,7 +213,7 @@ if {$antenna_violations > 0} {
 
 # timing at both corners
 set handle [open $report_dir/global_route_timing.txt w]
-puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, nets below a clock gate without a rule $gated_nets, given the double-width rule here $ruled_nets"
+puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, nets below a clock gate without a rule $gated_nets, given the rule of this stage $ruled_nets ($clock_rule_width_factor x width, $clock_rule_spacing_factor x spacing, $clock_bottom_layer and up)"
 puts $handle "overflow after the tree and after each repair round: [join $overflows {, }]"
 puts $handle [format "after the first route: setup wns %.1f ps, tns %.1f ps, hold wns ff %.1f ps, ss %.1f ps" {*}$before]
 foreach corner {ss ff} {
