@@ -131,6 +131,12 @@ ir-maps:
 	    $${PYTHON_EXE:-$(PYTHON)} scripts/ir_maps.py; \
 	fi
 
+# the routed layout as a picture, with the platform's layer colours
+.PHONY: gds-picture
+gds-picture:
+	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_picture.py $(PEA_BUILD)/final.gds $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
+	  $(PEA_BUILD)/reports/final.png
+
 bumps: pdn
 	env BUMPS_ODB=$(PEA_BUILD)/3_pdn.odb BUMPS_OUT=signoff/pea.bumps.toml openroad -no_init -exit scripts/bumps.tcl
 

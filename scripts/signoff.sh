@@ -36,6 +36,7 @@ step scan-shift-fault env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh --fa
 step fourstate scripts/fourstate.sh
 step targets make targets PEA_BUILD="$build"
 step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir
+step gds-picture make gds-picture PEA_BUILD="$build"
 
 echo "signoff: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"
