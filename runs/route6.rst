@@ -103,3 +103,40 @@ After pass 9 the count was nearly all ``Rect Only`` (M2 267, M4 585, M5 768 of 1
 Diagnosis, by reasoning and one query, not yet confirmed by the router's report: the six banks have 267 signal pins each, 1,602 in all, close to the ``Rect Only`` count; M4 and M5 are rect-only layers in the ASAP7 technology. A query of ``9_grt.odb`` (``build/diag/pin_tracks.tcl``, not committed) shows the banks' M4 pins as 24 x 24 nm squares whose centres lie on M4 tracks (y = 12 + 48k nm) but off the M5 tracks in x (for example 30,110 nm, 2 nm off the grid), in both orientations; the result store's pins lie on the grid. An access by V4 to M5 at such a pin leaves a jog that a rect-only layer forbids, a fault reported against the router for macro pins off the grid on rect-only layers. The next step is to read the violations' places from the router's report on a shorter run (a limit of 5 passes gives the report in about 2 hours), and, if the bank pins are the cause, to place the banks so that their pins fall on the M5 grid, before ECO, final and the whole sign-off run.
 
 Correction, from the router's report of a two-pass run on the same ``9_grt.odb`` (``-droute_end_iter 1``; 16,709 violations, the same count as drt-6u's pass 1): of its ``Rect Only`` faults, 3,507 lie on clock nets (``clknet_*``; M2 1,212, M4 1,033, M5 764, M3 498) and about 270 on signal nets, and none within 1 um of a bank pin column. The bank-pin diagnosis above is therefore wrong; the faults follow the clock nets, whose rule and wiring are the next thing to examine.
+
+grt-6v: the clock rule taken off the lower layers
+-------------------------------------------------
+
+The global-route stage meant to give the 404 nets above the clock gates a rule of double width and spacing on M4 to M7 only (``clock_double_upper``), but it gave that rule only to nets that had none. Every clock net already carried the tree stage's rule (``assign_ndr -all_clocks``, double width and spacing on every layer), so the 404 nets kept it, with double-width wires on M2 and M3 down to each buffer's pin. Each layer from M2 to M7 is rect-only in the ASAP7 technology LEF (``LEF58_RECTONLY``), and a wire twice the layer's width that ends in a via enclosure of the default size makes an L or T shape there.
+
+A trial on a 384-flop design (``runs/rect_only_trial/run.sh``: the same tree options, the same layer adjustments, clock nets from M4 up, 4 threads) reproduced the faults and compared the rules, with the router's own counts::
+
+    rule on the 4 tree nets                       passes   violations   Rect Only
+    tree stage's, double width and spacing, all        3           11           9
+    double width and spacing on M4-M7                  3            7           3
+    double width and spacing on M4-M7                 10            2           0
+    layer width, double spacing on M4-M7              10            0           0
+    none                                               3            0           0
+
+The stage now gives every net above the gates its own rule, replacing the tree's, at the layer's width and double spacing on M4 to M7 (``clock_rule_width_factor`` and ``clock_rule_spacing_factor`` in ``route_settings.tcl``). The spacing still keeps neighbours off the clock wires; the width is the one that the tree stage's wire estimate (``set_wire_rc -clock -layer M5``) already assumed, so the tree's figures are unchanged.
+
+grt-6v is ``make route FLOW_THREADS=12`` of commit b46355e from an empty build folder (synthesis to the end of global routing in 1 hour 26 minutes, the global-route stage in 10 minutes). From ``global_route_timing.txt`` and ``global_route_usage.txt``::
+
+    clock nets 8709, leaf nets without a rule 4002, nets below a clock gate without a rule 4303,
+      given the rule of this stage 404 (1.0 x width, 2.0 x spacing, M4 and up)
+    end of stage, ss: setup wns -18.2 ps, tns -57.9 ps, hold wns -6.4 ps, tns -8.6 ps
+    end of stage, ff: setup wns 260.4 ps, tns 0.0 ps, hold wns -19.4 ps, tns -586.4 ps
+    max slew violations 287, max capacitance 0
+    Total          6479102       2224264           34.33%             0 /  0 /  0
+
+============================  ==========  ==========
+Global route                  grt-6u      grt-6v
+============================  ==========  ==========
+setup WNS at SS (ps)          -22.9       -18.2
+setup TNS at SS (ps)          -77.3       -57.9
+hold WNS at FF (ps)           -22.7       -19.4
+nets over the slew limit      281         287
+overflow                      0           0
+============================  ==========  ==========
+
+The router needed 5 of its 15 extra passes and took the rule off no net.
