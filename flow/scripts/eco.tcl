@@ -143,17 +143,40 @@ dict for {name net} $touched {
 
 # route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-# The router can stop on a pin without access on a net that the edit did not touch (DRT-1231). It then
-# routes again with every signal wire taken off and the global routes kept as guides.
+# The router can stop on a pin without access on a net that the edit did not touch (DRT-1231). The nets
+# of that pin's instance then lose their wires too and the route starts again, up to five times; a stop of
+# any other kind, or a sixth, takes every signal wire off and routes the whole block from its global routes.
 set_thread_count $::env(FLOW_THREADS)
-if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1} route_message]} {
-  puts $handle "first detailed route stopped: $route_message"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+set route_attempts 0
+while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations} \
+    route_message]} {
+  incr route_attempts
+  puts $handle "detailed route stopped: $route_message"
+  set inst "NULL"
+  if {[regexp {Pin (\S+) does not have} $route_message -> pin_name]} {
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
   }
-  detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+  if {$inst eq "NULL" || $route_attempts > 5} {
+    puts $handle "every signal wire taken off"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations
+    break
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+    }
+  }
 }
 set route_violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
