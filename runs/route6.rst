@@ -140,3 +140,25 @@ overflow                      0           0
 ============================  ==========  ==========
 
 The router needed 5 of its 15 extra passes and took the rule off no net.
+
+drt-6v: detailed routing without violations
+-------------------------------------------
+
+Detailed routing of grt-6v in the same ``make route`` (12 threads) took 1 hour 43 minutes, with a peak of 44.2 GB, and ended clean in its seventh pass. Violations after each pass, from the router's DRT-0199 lines, against drt-6u::
+
+    pass   drt-6u    drt-6v    drt-6v time
+       0   66,633    55,330    25:27
+       1   16,709    10,521    33:08
+       2   14,703     8,859    27:24
+       3    3,965       223    15:23
+       4    2,740        19     1:35
+       5    2,283         6     0:18
+       6    2,067         0     0:07
+
+No pass of drt-6v reported a ``Rect Only`` fault; after pass 0 the count was led by ``eolKeepOut`` on M2 (18,252) and metal spacing on M3 (3,876), which the router cleared as it does on any design. ``detail_route.txt`` gives ``detailed route violations 0`` and no pin left open. With parasitics extracted from the routed database (``detail_route_timing.txt``)::
+
+    ss: setup wns -34.5 ps, tns -110.3 ps, hold wns -8.0 ps, tns -8.0 ps
+    ff: setup wns 275.6 ps, tns 0.0 ps, hold wns -20.4 ps, tns -1189.8 ps
+    max slew violations 1117, max capacitance 0
+
+The worst setup paths end on the write-data pins of row 0's bank. The worst runs from ``r1_write_word_reg`` through the write-word decode, three slew buffers and a PE's write-data mux, and ends in two delay cells (``HB1xp67`` and ``HB4xp67``, 191 ps together) that hold repair put ahead of the bank's 50 ps hold requirement. The same row-5 operand-base paths as in grt-6u follow at -6 ps. The misses and the slew excesses go to the ECO stage.
