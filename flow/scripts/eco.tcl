@@ -19,6 +19,9 @@ foreach {layer adjustment} $layer_adjustments {
 if {![grt::have_routes]} {
   error "10_drt.odb holds no global routes"
 }
+# Fillers go before any parasitics are estimated: deleted afterwards, they leave the estimator with nets to
+# update, and repair_design then stops (EST-0104, inconsistent parasitics state).
+remove_fillers
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/10_drt.spef
@@ -68,7 +71,6 @@ foreach net [$block getNets] {
 }
 
 # repair: drive, setup where the settings ask for it, then hold by delay cells (hold_fix.tcl)
-remove_fillers
 global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use {HB*xp67_ASAP7_75t_SL}
@@ -104,6 +106,9 @@ place_new_cells
 estimate_parasitics -placement
 set leftover [hold_fix_trim $cts_hold_setup_margin 4]
 puts $handle "chain cells stepped down where setup could not carry them: $leftover"
+# Stepping down swaps chain cells for wider ones in place, so they are legalized again (17 overlapped
+# their neighbours in the first full-size ECO, and the fill stage's placement check stopped it).
+place_new_cells
 
 # nets whose pins changed, moved or were resized lose their wires
 set touched {}
