@@ -32,6 +32,7 @@ grt-6u     6        global route        -22.9      -77.3        -22.7   0       
 drt-6u     6        detailed route      \-         \-           \-      \-        1,457  19,271 (synth)
 grt-6v     6        global route        -18.2      -57.9        -19.4   0         \-     19,271 (synth)
 drt-6v     6        detailed route      -34.5      -110.3       -20.4   \-        0      19,271 (synth)
+eco-6v     6        ECO, stopped        \-         \-           \-      \-        0      19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -51,3 +52,5 @@ drt-6u is ``make route`` of commit 2c5db41 from an empty build folder (12 thread
 grt-6v is ``make route`` of commit b46355e from an empty build folder (12 threads): the nets above the clock gates get the stage's own rule, the layer's width and double spacing on M4 to M7, in place of the tree's double-width rule on every layer, which had caused the ``Rect Only`` faults of drt-6u (``route6.rst``). Its hold figure is at FF with parasitics from the global routes, and 287 nets exceed the slew limit there.
 
 drt-6v is the detailed route of grt-6v in the same run: no violation after the seventh pass, 1 hour 43 minutes. Its timing figures use parasitics extracted from the routed database (hold at FF), and 1,117 nets exceed the slew limit there (``route6.rst``).
+
+eco-6v is ``make eco`` on drt-6v: a first try stopped in its drive repair, and a second routed its 1,857 new and changed cells without a violation and then stopped in the fill step on 17 overlapping cells, so it left no database and no extracted timing (``route6.rst``).

@@ -162,3 +162,21 @@ No pass of drt-6v reported a ``Rect Only`` fault; after pass 0 the count was led
     max slew violations 1117, max capacitance 0
 
 The worst setup paths end on the write-data pins of row 0's bank. The worst runs from ``r1_write_word_reg`` through the write-word decode, three slew buffers and a PE's write-data mux, and ends in two delay cells (``HB1xp67`` and ``HB4xp67``, 191 ps together) that hold repair put ahead of the bank's 50 ps hold requirement. The same row-5 operand-base paths as in grt-6u follow at -6 ps. The misses and the slew excesses go to the ECO stage.
+
+eco-6v: the ECO stage on drt-6v, two failed tries
+-------------------------------------------------
+
+The first try (``make eco`` of commit addcd3d, 12 threads) stopped in ``repair_design`` within five minutes::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 75 EST-0104
+
+The stage estimated parasitics and read the extracted SPEF, and then removed the fillers, which left the estimator with changed nets that the resizer refuses to start from. The fillers are now removed first.
+
+The second try, with the fillers removed first (the first change of commit c1ccc18), repaired what the stage is for and routed it clean, and then stopped in the fill step. From its log: ``repair_design`` found 160 slew violations and inserted 258 buffers on 160 nets (7 cells resized); setup repair took the 10 endpoints below zero from -34.5 ps to +2.7 ps with 5 threshold-voltage swaps (placement parasitics for the changed nets, extracted ones for the rest); the hold round and legalization placed 1,857 new or changed cells (largest move 11.9 um). The detailed route of the changed nets took 50 minutes after 6 minutes of pin access, with 8,396, 378, 210, 3 and 0 violations after its five passes (peak 47.7 GB). The fill step's placement check then failed::
+
+    [WARNING DPL-0005] Overlap check failed (17).
+     hold_fix_1_1464_13557 (BUFx2_ASAP7_75t_R) overlaps gen_row\[0\].u_row.bank_wdata\[101\]_AO21x1_ASAP7_75t_SL_Y_B_AND2x2_ASAP7_75t_SL_Y (AND2x2_ASAP7_75t_SL)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+After legalization, the step that gives back setup slack (``hold_fix_trim``) swaps delay cells of the tree stage's hold chains on row 0's bank write data for buffers of another width in place. Nothing legalized them again, so they overlapped their neighbours, and the router wired them where they stood. The stage now legalizes the new and changed cells again after that step (commit c1ccc18). The change has not been run yet. It needs the whole ECO again (about 75 minutes), which did not fit this session beside the sign-off run, so no ECO database exists.
