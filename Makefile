@@ -131,11 +131,11 @@ ir-maps:
 	    $${PYTHON_EXE:-$(PYTHON)} scripts/ir_maps.py; \
 	fi
 
-# the routed layout as a picture, with the platform's layer colours
+# the routed layout as pictures: signal routing, and the power grid from M5 up
 .PHONY: gds-picture
 gds-picture:
-	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_picture.py $(PEA_BUILD)/final.gds $$FLOW_HOME/platforms/asap7/KLayout/asap7.lyp \
-	  $(PEA_BUILD)/reports/final.png
+	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_picture.py $(PEA_BUILD)/final.gds $(PEA_BUILD)/reports/final_signal.png M2,M3,M4,M5,M6,M7
+	$${PYTHON_EXE:-$(PYTHON)} scripts/gds_picture.py $(PEA_BUILD)/final.gds $(PEA_BUILD)/reports/final_grid.png M5,M6,M7,M8,M9
 
 bumps: pdn
 	env BUMPS_ODB=$(PEA_BUILD)/3_pdn.odb BUMPS_OUT=signoff/pea.bumps.toml openroad -no_init -exit scripts/bumps.tcl
