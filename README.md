@@ -12,8 +12,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +45.5 ps after the clock tree, propagated; +19.8 ps after hold repair; -1.5 ps (one path) with parasitics from the global routes | cts-6s, hold-6s, grt-6s; 594211a, 1ce7ef5 | open: not routed |
-| Hold at FF | 0 ps | -65.8 ps after the tree; +7.8 ps after hold repair (placement parasitics); -28.6 ps with parasitics from the global routes | cts-6s, hold-6s, grt-6s; 594211a, 1ce7ef5 | open: not routed |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing (row 0 bank write data); the ECO repair reached +2.7 ps but its database was not written | grt-6v, drt-6v, eco-6v; b46355e, c1ccc18 | open: ECO stage to rerun |
+| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing | grt-6v, drt-6v; b46355e | open: ECO stage to rerun |
 | Fabric clock, asynchronous | 2.5 ns | met after detailed placement | dpl-6g, 2956ab6 | open: not routed |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
@@ -27,7 +27,7 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement | dpl-6s, 9ce54e2 | met |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
-| Layers | M1-M7 signal, M8-M9 power | global routes on M2-M7, power grid to M9 | grt-6s, 1ce7ef5 | open: not routed |
+| Layers | M1-M7 signal, M8-M9 power | routed on M2-M7 without a DRC violation (router and sign-off drc), power grid to M9 | drt-6v, signoff-6v; b46355e | met |
 | Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | not measured (no routed database) | | open |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | sign-off bench, 9ce54e2 | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | sign-off bench, 6908738 | met |
@@ -69,8 +69,9 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
-- No routed database, GDS, power, IR drop figure or whole `signoff run` at full size yet. The latest try, drt-6u on the standing stores' floorplan, passed pin access and fell from 66,633 violations to 1,457 in 16 passes, then stalled with `Rect Only` faults (the router's report puts them on clock nets, not at the banks' pins) and was stopped (`runs/route6.rst`). Detailed routing of the grt-6s routes stopped in pin access (DRT-0073): the stores lay on their side (R270) with their M4 pins facing north while M4 runs east-west, and the router reached none of the pins that it tried (rd_out[0], then rd_out[1], then clk in each store); five pin-access trials did not change that (`runs/route6.rst`). The 2-row trial build had routed only because its stores' pins were unconnected. The floorplan now stands the stores (commit 251e44b); on it the central block grows from 29.43 to 45.09 um in height and the channels between stripes shrink from 5.40 to 0.81 um, and detailed placement met setup as before (dpl-6u, `runs/place6.rst`). A trial route of the old floorplan with the stores' pins set aside (`ROUTE_UNREACHED_MASTERS`) measured the router's pace at full size: 50% of its first pass in 66 minutes at 8 threads and 30 GB (`runs/route6.rst`); it was stopped with this pass.
-- Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The 28.6 ps of hold and 851 slew misses that the global routes show are left for the ECO stage, which has not run at full size.
+- The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
+- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104), and its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization. Both causes are fixed in the flow (commit c1ccc18), and the fixed stage has not been run. The GDS and the first whole sign-off run were therefore made from the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`, signoff-6v in `runs/signoff6.rst`), which still carries its setup, hold and slew misses.
+- Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
 - Sign-off's `rtl` check cannot read the RTL: its reader infers the loader's transpose buffer, whose 64 words are written on their own gated clocks, as one memory that Yosys's `memory_map` leaves unmapped (`pea:rtl` in `signoff/pending`, with `tool:`). Standing in: the bench on the synthesized and final netlists (sign-off gatesim, 18 of 18) and the netlist against the synthesized one (equiv, 6 of 6), both run on the database after hold repair.
