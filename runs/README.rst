@@ -54,3 +54,5 @@ grt-6v is ``make route`` of commit b46355e from an empty build folder (12 thread
 drt-6v is the detailed route of grt-6v in the same run: no violation after the seventh pass, 1 hour 43 minutes. Its timing figures use parasitics extracted from the routed database (hold at FF), and 1,117 nets exceed the slew limit there (``route6.rst``).
 
 eco-6v is ``make eco`` on drt-6v: a first try stopped in its drive repair, and a second routed its 1,857 new and changed cells without a violation and then stopped in the fill step on 17 overlapping cells, so it left no database and no extracted timing (``route6.rst``).
+
+The first whole sign-off run, signoff-6v, was made on drt-6v through the final stage, and is recorded in ``signoff6.rst``.

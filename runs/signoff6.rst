@@ -1,0 +1,42 @@
+Sign-off
+========
+
+signoff-6v: the first whole run at full size
+--------------------------------------------
+
+The ECO stage left no database (eco-6v in ``route6.rst``), so the final stage was run on the routed database drt-6v, which still carries its setup, hold and slew misses::
+
+    env BUILD_DIR=build/pea FLOW_THREADS=12 FINAL_CHECKPOINT=10_drt.odb openroad -no_init -exit flow/scripts/final.tcl
+
+It wrote ``final.odb``, the netlist and the GDS in under two minutes, and the stream gave none but the three expected warnings. ``scripts/signoff.sh`` (the steps of ``make signoff`` after the final stage, commit c1ccc18, ``SIGNOFF_JOBS=12``) then ran ``signoff run signoff/pea.toml`` whole, in both modes. The pictures in ``drt6v/`` come from that GDS (``make gds-picture``): ``final_signal.png`` shows M2 to M7 and ``final_grid.png`` the grid from M5 up.
+
+The command's lines, as far as the run had come when this record was written (each check's time counts from the start of the run)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 41 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 76 s
+    PASS  structure    7 of 7 items passed, 87 s
+    OPEN  rtl          0 of 1 items passed, 119 s
+    PASS  bench        13 of 13 items passed, 126 s
+    FAIL  placement    3 of 4 items passed, 194 s
+    PASS  crossings    6 of 6 items passed, 208 s
+    PASS  coverage     4 of 4 items passed, 210 s
+    PASS  equiv        6 of 6 items passed, 251 s
+    PASS  mutants      2 of 2 items passed, 294 s
+    PASS  lvs          7 of 7 items passed, 503 s
+    PASS  gatesim      18 of 18 items passed, 650 s
+    PASS  drc          3 of 3 items passed, 869 s
+    FAIL  electrical   6 of 13 items passed, 2506 s
+    PASS  parasitics   3 of 3 items passed, 2508 s
+    FAIL  slack        41 of 48 items passed, 2512 s
+    PASS  corners      11 of 11 items passed, 2512 s
+    PASS  grid         7 of 7 items passed, 2529 s
+
+DRC passed on the 131 windows of 651 that the deck drew (``--seed`` draws others). LVS traced the GDS's metal and vias to the cells' pins, since ASAP7 has no LVS deck, with the three SRAMs taken as their LEF pins. Each miss, with its cause:
+
+- ``slack``: setup at SS in ``func`` is -34.5 ps, 10 endpoints, all on row 0's bank write data. This is the flow's own extracted figure to the picosecond (drt-6v). Hold misses in ``func`` by 20.4 ps at FF (242 endpoints, the worst in the loader's transpose buffer), 14.2 ps at TT and 8.1 ps at SS. These are the misses that the ECO stage is for, and its second try mended the setup ones by its own figures.
+- ``slack``, ``shift`` mode: hold misses by 311 ps at SS (57 endpoints), 246 ps at TT and 214 ps at FF. The worst runs from ``u_ahb.req_toggle_reg`` (``hclk``) to the D pin of ``u_control.u_request_sync.meta_reg`` (``core_clk``). The shift SDC times both clocks together so that the chain through the lockup latch is checked, and that also times the functional crossings into the synchronizers. Their D pins are not captured while ``scan_en`` is high, and the ``core_clk`` tree is about 300 ps longer than the ``hclk`` tree. The shift SDC needs those D-pin crossings declared false, and that change has not been made.
+- ``electrical``: 1,092 pins over the 320 ps slew limit at SS (145 at TT, 153 at FF), led by PE inputs in row 0 at 1.38 ns. These are the drive misses that the ECO stage repairs (its second try buffered 160 nets). Also, 74 ports meet logic with no buffer between (``ahb_haddr[0]`` and others). The flow buffers no ports, and that has not been changed.
+- ``placement``: 517 cells lie outside their region, the count that the tree stage's repair left (``cts6.rst``). Legalization runs with the regions lifted (``regions.tcl``).
+- ``rtl``: the standing ``tool:`` row (``signoff/pending``).
