@@ -71,6 +71,7 @@ Open items of the sign-off stand in `signoff/pending`, each with its figure and 
 
 - The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
 - The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104), and its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization. Both causes are fixed in the flow (commit c1ccc18), and the fixed stage has not been run. The GDS and the first whole sign-off run were therefore made from the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`, signoff-6v in `runs/signoff6.rst`), which still carries its setup, hold and slew misses.
+- The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC times the functional crossings into the synchronizers, which miss hold by up to 311 ps, and 74 ports reach logic with no buffer. Both stand in `signoff/pending`, unfixed.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
