@@ -40,3 +40,5 @@ DRC passed on the 131 windows of 651 that the deck drew (``--seed`` draws others
 - ``electrical``: 1,092 pins over the 320 ps slew limit at SS (145 at TT, 153 at FF), led by PE inputs in row 0 at 1.38 ns. These are the drive misses that the ECO stage repairs (its second try buffered 160 nets). Also, 74 ports meet logic with no buffer between (``ahb_haddr[0]`` and others). The flow buffers no ports, and that has not been changed.
 - ``placement``: 517 cells lie outside their region, the count that the tree stage's repair left (``cts6.rst``). Legalization runs with the regions lifted (``regions.tcl``).
 - ``rtl``: the standing ``tool:`` row (``signoff/pending``).
+
+The run was still in the timing audit of the ``shift`` mode at SS, after more than 20 minutes on one thread, when the session ended. Its power, IR and timing-exception checks, the IR runs at SS and FF, and the project's scan-shift, targets and IR-map steps gave no result, so this run has no power or IR drop figure. The gate-level activity of the power-virus run had been written (``activity/``, 9 minutes).
