@@ -170,7 +170,7 @@ proc follow_scan {net out_name scan_inputs} {
         if {[[$iterm getMTerm] getName] eq "D" && [string match DLL* $master]} {
           return [list latch $inst]
         }
-        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV)} $master]} {
+        if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
           set output [$inst findITerm Y]
           if {[$output getNet] ne "NULL"} {
             lappend next [$output getNet]

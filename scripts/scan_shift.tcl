@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
 }
 
 # The next stop behind a net, with the inversions on the way: a scan element, the lockup latch or the
-# scan output. Repair buffers and inverters are followed. More than one stop means the chain forks.
+# scan output. Repair buffers, hold delay cells and inverters are followed. More than one stop means the
+# chain forks.
 proc next_stop {net out_name} {
   global scan_inputs
   set frontier [list [list $net 0]]
@@ -89,7 +90,7 @@ proc next_stop {net out_name} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "D" && [string match DLL* $master]} {
           lappend found [list latch $inst $inversions]
-        } elseif {$pin eq "A" && [regexp {^(BUF|INV)} $master]} {
+        } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
           set output [$inst findITerm Y]
           if {[$output getNet] ne "NULL"} {
             lappend next [list [$output getNet] [expr {$inversions + [string match INV* $master]}]]

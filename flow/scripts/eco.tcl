@@ -13,40 +13,11 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The placement gives the estimate for nets that the repair changes, and the extracted parasitics replace
-# it for every net as routed. With estimates from the global routes, each inserted buffer would reroute
-# its nets at once, which at full size took minutes for a few hundred buffers.
+# The global router follows every edit from here on, so that the nets that change get new guides.
 if {![grt::have_routes]} {
   error "10_drt.odb holds no global routes"
 }
-# Fillers go before any parasitics are estimated: deleted afterwards, they leave the estimator with nets to
-# update, and repair_design then stops (EST-0104, inconsistent parasitics state).
-remove_fillers
-estimate_parasitics -placement
-foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/10_drt.spef
-}
-
-# scan_en is left free as in the earlier repairs, so that shift hold counts too
-unset_dont_use *_ASAP7_75t_SL
-unset_case_analysis [get_ports scan_en]
-
-proc violations {} {
-  return [list [expr {min([sta::worst_slack -max -corner ss], [sta::worst_slack -max -corner ff])}] \
-    [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-set before [violations]
-lassign $before setup_slack hold_slack slew_count capacitance_count
-
-set handle [open $report_dir/eco.txt w]
-puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew %d, capacitance %d" {*}$before]
-if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0} {
-  puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
-  close $handle
-  file copy -force $out_dir/10_drt.odb $out_dir/11_eco.odb
-  exit
-}
+global_route -start_incremental
 
 # masters and connections before the edit
 set old_masters {}
@@ -70,8 +41,147 @@ foreach net [$block getNets] {
   }
 }
 
+
+# Port buffers. Every port that switches meets one buffer: an input's loads and an output's driver. Ports
+# whose net touches other logic (74 on the routed database: AHB inputs, pixel inputs, scan ports and the core
+# reset) get a BUFx2 beside their pin, made in the database so that the port keeps its own net. Done ahead of
+# the parasitics, so that the estimator starts from the edited netlist.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set power [$block findNet VDD]
+set ground [$block findNet VSS]
+proc is_buffer {iterm} {
+  return [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]
+}
+set core [$block getCoreArea]
+set margin 2000
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {core_clk hclk}} {
+    continue
+  }
+  set inputs {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      lappend drivers $iterm
+    } else {
+      lappend inputs $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    set moving $inputs
+    set needed 0
+    foreach iterm $inputs {
+      if {![is_buffer $iterm]} { set needed 1 }
+    }
+  } else {
+    if {[llength $drivers] != 1 || [regexp {^TIE} [[[[lindex $drivers 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    set moving [concat $drivers $inputs]
+    set needed [expr {![is_buffer [lindex $drivers 0]] || [llength $inputs] > 0}]
+  }
+  if {!$needed} {
+    continue
+  }
+  set name [regsub -all {[\[\]]} [$bterm getName] _]
+  set inner [odb::dbNet_create $block port_net_$name]
+  foreach iterm $moving {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set buffer [odb::dbInst_create $block $port_buffer_master port_buffer_$name]
+  [$buffer findITerm VDD] connect $power
+  [$buffer findITerm VSS] connect $ground
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max($y, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$bterm getName]
+}
+
+# Stripe members outside their stripe. Legalization with the regions lifted (regions.tcl) left 517 members
+# up to seven sites across a stripe edge in the routed database. Each is set back inside its stripe's box
+# and legalized with the new cells; its nets are routed again.
+set moved_cells {}
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set cell [$inst getBBox]
+      set width [expr {[$cell xMax] - [$cell xMin]}]
+      set height [expr {[$cell yMax] - [$cell yMin]}]
+      set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - $width)}]
+      set y [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - $height)}]
+      if {$x != [$cell xMin] || $y != [$cell yMin]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set moved_cells [$inst getName] $inst
+      }
+    }
+  }
+}
+
+# The placement gives the estimate for nets that the repair changes, and the extracted parasitics replace
+# it for every net as routed. With estimates from the global routes, each inserted buffer would reroute
+# its nets at once, which at full size took minutes for a few hundred buffers.
+# Fillers go before any parasitics are estimated: deleted afterwards, they leave the estimator with nets to
+# update, and repair_design then stops (EST-0104, inconsistent parasitics state).
+remove_fillers
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $out_dir/10_drt.spef
+}
+
+# scan_en is left free as in the earlier repairs, so that shift hold counts too
+unset_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports scan_en]
+# The scan ports take their shift-mode budgets (as the shift SDC gives them), so that the paths from each
+# scan input to its chain's first flop get hold repair too: the first whole sign-off run found 12 such inputs
+# short by up to 91 ps at SS in shift. The functional SDC leaves them without a hold relation.
+unset_path_exceptions -hold -from [get_ports {scan_in[*]}]
+unset_path_exceptions -hold -to [get_ports {scan_out[*]}]
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 2000 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+
+proc violations {} {
+  return [list [expr {min([sta::worst_slack -max -corner ss], [sta::worst_slack -max -corner ff])}] \
+    [expr {min([sta::worst_slack -min -corner ss], [sta::worst_slack -min -corner ff])}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+set before [violations]
+lassign $before setup_slack hold_slack slew_count capacitance_count
+
+set handle [open $report_dir/eco.txt w]
+puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew %d, capacitance %d" {*}$before]
+puts $handle "port buffers [llength $port_buffers]: $port_buffers"
+puts $handle "stripe members set back inside their stripe: [dict size $moved_cells]"
+if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
+    && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0} {
+  puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
+  close $handle
+  file copy -force $out_dir/10_drt.odb $out_dir/11_eco.odb
+  exit
+}
+
 # repair: drive, setup where the settings ask for it, then hold by delay cells (hold_fix.tcl)
-global_route -start_incremental
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set_dont_use {HB*xp67_ASAP7_75t_SL}
 repair_design
@@ -84,12 +194,12 @@ puts $handle "hold: $hold_endpoints endpoints within $route_hold_margin ps at SS
 
 # only new and resized cells move
 proc place_new_cells {} {
-  global old_masters
+  global old_masters moved_cells
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && ![dict exists $moved_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -97,7 +207,8 @@ proc place_new_cells {} {
   set saved_regions [lift_regions]
   detailed_placement
   check_placement -verbose
-  restore_regions $saved_regions
+  set outside [restore_regions $saved_regions]
+  puts $::handle "stripe members outside their stripe after legalization: $outside"
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -118,6 +229,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $old_masters $name]} {
     incr new_cells
+  } elseif {[dict exists $moved_cells $name]} {
   } elseif {[dict get $old_masters $name] ne [[$inst getMaster] getName]} {
     incr resized_cells
   } else {

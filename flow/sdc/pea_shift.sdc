@@ -54,3 +54,22 @@ set_false_path -hold -to $functional_outputs
 # bounded to one shift period, and it has no hold relation to any clock.
 set_max_delay -ignore_clock_latency $shift_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
+
+# the D pins of the edge-triggered registers on one clock
+proc data_pins {clock} {
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock -cells]] {
+    if {[get_property $pin lib_pin_name] eq "D"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# clock-domain crossings
+# The functional crossings between hclk and core_clk end on D pins, which the flops do not capture while
+# scan_en is high: every flop then takes its scan input. The only path that shifts across the two clocks is
+# the chain's own, through the lockup latch into a scan input, and it keeps its hold check. Hold is not
+# checked from either clock into the other's D pins; their setup stays bounded by the shift period.
+set_false_path -hold -from [get_clocks hclk] -to [data_pins core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [data_pins hclk]

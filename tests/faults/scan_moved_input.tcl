@@ -28,7 +28,7 @@ proc scan_input_of {chain stage} {
           set master [[[$iterm getInst] getMaster] getName]
           if {[dict exists $scan_inputs $iterm]} {
             set found $iterm
-          } elseif {[regexp {^(BUF|INV|DLL)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+          } elseif {[regexp {^(BUF|INV|HB|DLL)} $master] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
             foreach output [[$iterm getInst] getITerms] {
               if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
                 lappend next [$output getNet]
