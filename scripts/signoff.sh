@@ -1,43 +1,58 @@
 #!/usr/bin/env bash
 # the full sign-off of a built database: the sign-off command, then the project's own checks;
 # every step runs, and the summary line counts them
+# Steps that read nothing of each other run side by side: the project's scan and four-state simulations
+# beside the sign-off command; then the IR runs at SS and FF, the targets, the IR maps of the command's own
+# run and the layout pictures. Each step's status goes to a file.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 build=${PEA_BUILD:-build/pea}
 jobs=${SIGNOFF_JOBS:-8}
-mkdir -p build/signoff-all
-passed=0
-failed=0
-failures=()
+log_dir=build/signoff-all
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
 
 step() {
   local name=$1
   shift
-  echo "signoff: $name"
-  if "$@" > "build/signoff-all/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    tail -n 3 "build/signoff-all/$name.log"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    tail -n 20 "build/signoff-all/$name.log"
-    echo "signoff: $name failed"
-  fi
+  echo "signoff: $name started $(date +%T)"
+  "$@" > "$log_dir/$name.log" 2>&1
+  echo $? > "$log_dir/$name.status"
+  echo "signoff: $name ended $(date +%T) with status $(cat "$log_dir/$name.status")"
 }
 
 # the sign-off command reads files under $build; patience for a block of this size
-step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs"
+step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs" &
+step scan-shift env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh &
+step scan-shift-fault env SCAN_ODB="$build/final.odb" SCAN_BUILD=build/scan_shift_fault_run \
+  scripts/scan_shift.sh --fault &
+step fourstate scripts/fourstate.sh &
+wait
 # static IR drop at the slow and fast corners too, by the same limit; each in a folder of its own
-step ir-ss signoff run signoff/pea.toml -D build="$build" -D power_corner=SS --only power,ir --out build/signoff/pea_ss -j "$jobs"
-step ir-ff signoff run signoff/pea.toml -D build="$build" -D power_corner=FF --only power,ir --out build/signoff/pea_ff -j "$jobs"
-step scan-shift env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh
-step scan-shift-fault env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh --fault
-step fourstate scripts/fourstate.sh
-step targets make targets PEA_BUILD="$build"
-step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir
-step gds-picture make gds-picture PEA_BUILD="$build"
+half=$(( jobs > 1 ? jobs / 2 : 1 ))
+step ir-ss signoff run signoff/pea.toml -D build="$build" -D power_corner=SS --only power,ir --out build/signoff/pea_ss -j "$half" &
+step ir-ff signoff run signoff/pea.toml -D build="$build" -D power_corner=FF --only power,ir --out build/signoff/pea_ff -j "$half" &
+step targets make targets PEA_BUILD="$build" &
+step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir &
+step gds-picture make gds-picture PEA_BUILD="$build" &
+wait
 
+passed=0
+failed=0
+failures=()
+for name in command scan-shift scan-shift-fault fourstate ir-ss ir-ff targets ir-maps gds-picture; do
+  echo "== $name"
+  if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    tail -n 3 "$log_dir/$name.log"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    tail -n 20 "$log_dir/$name.log" 2>/dev/null || echo "no log"
+    echo "signoff: $name failed"
+  fi
+done
 echo "signoff: ${failures[*]:-none failed}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
