@@ -42,3 +42,15 @@ DRC passed on the 131 windows of 651 that the deck drew (``--seed`` draws others
 - ``rtl``: the standing ``tool:`` row (``signoff/pending``).
 
 The run was still in the timing audit of the ``shift`` mode at SS, after more than 20 minutes on one thread, when the session ended. Its power, IR and timing-exception checks, the IR runs at SS and FF, and the project's scan-shift, targets and IR-map steps gave no result, so this run has no power or IR drop figure. The gate-level activity of the power-virus run had been written (``activity/``, 9 minutes).
+
+Fixes after signoff-6v
+----------------------
+
+**Shift-mode crossings.** The 57 hold misses of the ``shift`` mode at SS fall into two kinds, read from the run's ``timing/shift/SS/sta.tsv``:
+
+- 44 end on D pins of ``core_clk`` flops and start on ``hclk`` flops. These are the functional crossings of the request handshake and its held fields (``u_control.program_wdata[*]``, ``program_addr[*]``, ``access_addr[*]``, the request synchronizer). While ``scan_en`` is high no flop captures its D pin. The shift SDC now declares hold false from each clock into the other clock's D pins. It takes the pins from ``all_registers`` by the Liberty pin name, so the chain's own crossing, through the lockup latch into a scan input, keeps its hold check.
+- 13 end on scan inputs. In 12 of them the path runs from a ``scan_in`` port to its chain's first flop, up to 91 ps short at SS. The functional SDC gives the scan ports no hold relation, so no repair stage had seen them. The other is a chain hop in the loader's transpose buffer, 8 ps short, which the ECO stage's hold round covers.
+
+A trial STA at SS on the signoff-6v database, with its SPEF, read the changed shift SDC (``openroad`` with the same Liberty files; not the sign-off command). It found 24,136 D pins on ``core_clk`` and 133 on ``hclk``. The 44 D-pin misses were gone. The worst ``hclk`` to ``core_clk`` hold path left was a scan input with 4.7 ns to spare, and the 13 scan-input misses stood as before (-91.3 ps worst).
+
+**Scan ports and port buffers in the ECO stage.** The ECO stage now gives the scan ports their shift budgets from the shift SDC (input and output delay against the mean ``core_clk`` arrival, with the functional SDC's hold exceptions on them taken off) before its hold round. It buffers every port whose net meets anything but a buffer, an inverter or a delay cell: a BUFx2 beside the pin, built in the database so that each port keeps its own net. It also sets each stripe member that lies outside its stripe back inside the stripe's box before legalization.

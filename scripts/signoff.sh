@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
 # the full sign-off of a built database: the sign-off command, then the project's own checks;
 # every step runs, and the summary line counts them
-# Steps that read nothing of each other run side by side: the project's scan and four-state simulations
-# beside the sign-off command; then the IR runs at SS and FF, the targets, the IR maps of the command's own
-# run and the layout pictures. Each step's status goes to a file.
+# Steps that read nothing of each other run side by side with the sign-off command: the IR runs at SS and
+# FF, then the project's scan simulations and targets, and the four-state simulation and layout pictures.
+# The IR maps of the command's own run come last. Each step's status goes to a file.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -24,19 +24,26 @@ step() {
 
 # the sign-off command reads files under $build; patience for a block of this size
 step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs" &
-step scan-shift env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh &
-step scan-shift-fault env SCAN_ODB="$build/final.odb" SCAN_BUILD=build/scan_shift_fault_run \
-  scripts/scan_shift.sh --fault &
+# static IR drop at the slow and fast corners too, by the same limit, each in a folder of its own; then the
+# project's scan simulations and targets, while the command runs on
+side=${SIGNOFF_SIDE_JOBS:-2}
+(
+  step ir-ss signoff run signoff/pea.toml -D build="$build" -D power_corner=SS --only power,ir \
+    --out build/signoff/pea_ss -j "$side" &
+  step ir-ff signoff run signoff/pea.toml -D build="$build" -D power_corner=FF --only power,ir \
+    --out build/signoff/pea_ff -j "$side" &
+  wait
+  step scan-shift env SCAN_ODB="$build/final.odb" scripts/scan_shift.sh &
+  step scan-shift-fault env SCAN_ODB="$build/final.odb" SCAN_BUILD=build/scan_shift_fault_run \
+    scripts/scan_shift.sh --fault &
+  step targets make targets PEA_BUILD="$build" &
+  wait
+) &
 step fourstate scripts/fourstate.sh &
-wait
-# static IR drop at the slow and fast corners too, by the same limit; each in a folder of its own
-half=$(( jobs > 1 ? jobs / 2 : 1 ))
-step ir-ss signoff run signoff/pea.toml -D build="$build" -D power_corner=SS --only power,ir --out build/signoff/pea_ss -j "$half" &
-step ir-ff signoff run signoff/pea.toml -D build="$build" -D power_corner=FF --only power,ir --out build/signoff/pea_ff -j "$half" &
-step targets make targets PEA_BUILD="$build" &
-step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir &
 step gds-picture make gds-picture PEA_BUILD="$build" &
 wait
+# the IR maps of the command's own run (TT)
+step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir
 
 passed=0
 failed=0
