@@ -111,37 +111,18 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [$bterm getName]
 }
 
-# Stripe members outside their stripe. Legalization with the regions lifted (regions.tcl) left 517 members
-# up to seven sites across a stripe edge in the routed database. Each is set back inside its stripe's box
-# and legalized with the new cells; its nets are routed again.
-set moved_cells {}
-foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
-  foreach group [$region getGroups] {
-    foreach inst [$group getInsts] {
-      if {[[$inst getMaster] isBlock]} {
-        continue
-      }
-      set cell [$inst getBBox]
-      set width [expr {[$cell xMax] - [$cell xMin]}]
-      set height [expr {[$cell yMax] - [$cell yMin]}]
-      set x [expr {min(max([$cell xMin], [$box xMin]), [$box xMax] - $width)}]
-      set y [expr {min(max([$cell yMin], [$box yMin]), [$box yMax] - $height)}]
-      if {$x != [$cell xMin] || $y != [$cell yMin]} {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        dict set moved_cells [$inst getName] $inst
-      }
-    }
-  }
-}
-
 # The placement gives the estimate for nets that the repair changes, and the extracted parasitics replace
 # it for every net as routed. With estimates from the global routes, each inserted buffer would reroute
 # its nets at once, which at full size took minutes for a few hundred buffers.
 # Fillers go before any parasitics are estimated: deleted afterwards, they leave the estimator with nets to
 # update, and repair_design then stops (EST-0104, inconsistent parasitics state).
 remove_fillers
+# Stripe members outside their stripe go back inside it, on free sites (stripe_return.tcl), once the fillers
+# are out; they are legal there and stay locked with the unchanged cells, and their nets are routed again.
+# Within 40 rows (10.8 um) a free run was found for 511 of the 517 on the routed database; the narrow
+# loader stripe at the west edge needs a wider search for the last six.
+source $script_dir/stripe_return.tcl
+set moved_cells [dict merge [return_stripe_members 40] [return_stripe_members 400]]
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $out_dir/10_drt.spef
@@ -172,7 +153,8 @@ lassign $before setup_slack hold_slack slew_count capacitance_count
 set handle [open $report_dir/eco.txt w]
 puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew %d, capacitance %d" {*}$before]
 puts $handle "port buffers [llength $port_buffers]: $port_buffers"
-puts $handle "stripe members set back inside their stripe: [dict size $moved_cells]"
+puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
+  [dict size $moved_cells] [expr {$::stripe_return_move / double([$block getDbUnitsPerMicron])}]]
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
     && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0} {
   puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
@@ -194,12 +176,12 @@ puts $handle "hold: $hold_endpoints endpoints within $route_hold_margin ps at SS
 
 # only new and resized cells move
 proc place_new_cells {} {
-  global old_masters moved_cells
+  global old_masters
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName] \
-        && ![dict exists $moved_cells $name] && [$inst getPlacementStatus] eq "PLACED"} {
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -260,44 +242,57 @@ dict for {name net} $touched {
 
 # route the changed nets
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-# The router can stop on a pin without access on a net that the edit did not touch (DRT-1231). The nets
-# of that pin's instance then lose their wires too and the route starts again, up to five times; a stop of
-# any other kind, or a sixth, takes every signal wire off and routes the whole block from its global routes.
+# The router can stop on pins without access on nets that the edit did not touch (DRT-1231). The nets of
+# those pins' instances then lose their wires too and the route starts again, up to five times. The error
+# that the command returns names only the message's number, so the pins are read from the router's log.
+# Any other stop ends the stage: taking every signal wire off, as eco-6w did after it missed the pin names,
+# routed the whole block again from its global routes and left 1,022 violations.
 set_thread_count $::env(FLOW_THREADS)
 set route_attempts 0
-while {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations} \
-    route_message]} {
+while 1 {
+  utl::teeStringBegin
+  set route_failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+    -droute_end_iter $route_end_iterations} route_message]
+  set route_log [utl::teeStringEnd]
+  if {!$route_failed} {
+    break
+  }
   incr route_attempts
-  puts $handle "detailed route stopped: $route_message"
-  set inst "NULL"
-  if {[regexp {Pin (\S+) does not have} $route_message -> pin_name]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  puts $handle "detailed route stopped: $route_message, pins without access: [llength $pins]"
+  if {$route_attempts > 5 || [llength $pins] == 0} {
+    close $handle
+    error "detailed route stopped: $route_message"
+  }
+  foreach {line pin_name} $pins {
     set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
-  }
-  if {$inst eq "NULL" || $route_attempts > 5} {
-    puts $handle "every signal wire taken off"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    if {$inst eq "NULL"} {
+      close $handle
+      error "detailed route stopped on $pin_name, whose instance is not in the block"
     }
-    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 -droute_end_iter $route_end_iterations
-    break
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      dict set touched [$net getName] $net
+    puts $handle "  $pin_name: the nets of $inst_name lose their wires"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+      }
     }
   }
 }
 set route_violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "the ECO route left nets open"
+}
+if {$route_violations > 0} {
+  puts $handle "detailed route violations $route_violations"
+  close $handle
+  write_db $out_dir/11_eco_failed.odb
+  error "the ECO route left $route_violations violations (11_eco_failed.odb)"
 }
 set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
 if {$antenna_violations > 0} {
