@@ -180,3 +180,40 @@ The second try, with the fillers removed first (the first change of commit c1ccc
     [ERROR DPL-0033] detailed placement checks failed.
 
 After legalization, the step that gives back setup slack (``hold_fix_trim``) swaps delay cells of the tree stage's hold chains on row 0's bank write data for buffers of another width in place. Nothing legalized them again, so they overlapped their neighbours, and the router wired them where they stood. The stage now legalizes the new and changed cells again after that step (commit c1ccc18). The change has not been run yet. It needs the whole ECO again (about 75 minutes), which did not fit this session beside the sign-off run, so no ECO database exists.
+
+eco-6w: the ECO stage with port buffers and scan-port budgets, routed again whole
+--------------------------------------------------------------------------------
+
+``make eco FLOW_THREADS=12`` of commit da491e2 on drt-6v. It took 3 hours 20 minutes, with a peak of 47.8 GB and some swap. The stage's own report (``eco.txt``)::
+
+    before: setup wns -34.5 ps, hold wns -70.8 ps, slew 1117, capacitance 0
+    port buffers 76: {ahb_haddr[0]} {ahb_haddr[1]} ... {scan_out[9]}
+    stripe members set back inside their stripe: 517
+    hold: 1574 endpoints within 10 ps at SS or FF; 1574 chains of 1574 delay cells; 0 chains shortened and 0 endpoints left for setup
+    stripe members outside their stripe after legalization: 503
+    chain cells stepped down where setup could not carry them: 67
+    stripe members outside their stripe after legalization: 503
+    detailed route stopped: DRT-1231
+    every signal wire taken off
+    new cells 1916, resized 76, nets rerouted 5150
+    detailed route violations 1022
+    after, ss: setup wns -921.0 ps, tns -43032.8 ps, hold wns -22.2 ps, tns -60.3 ps
+    after, ff: setup wns -406.7 ps, tns -12927.7 ps, hold wns -44.1 ps, tns -1045.5 ps
+    max slew violations 692, max capacitance 15
+
+The hold figure before the repair (-70.8 ps) includes the scan inputs, which now have their shift budgets. The 76 port buffers are the 74 ports that signoff-6v listed, plus ``pix_ready`` and ``res_valid``, outputs whose nets also feed logic inside. Up to the route, the stage did what it was written for. ``repair_design`` buffered 164 nets (266 buffers), setup repair took the 10 failing endpoints to +2.7 ps, and the hold round put one delay cell on each of 1,574 endpoints. Both legalizations placed every cell.
+
+Two faults of the stage spoiled the result:
+
+- The route's third pass stopped on two pins that the ECO had not touched::
+
+      [ERROR DRT-1231] Pin gen_row\[1\].u_row.gen_pe\[7\].u_pe.opr\[1\]_reg/D does not have access point
+      [ERROR DRT-1231] Pin gen_row\[3\].u_row.gen_pe\[7\].u_pe.gen_rf\[9\].value\[7\]_reg/D does not have access point
+
+  The retry loop looked for the pin's name in the error that ``detailed_route`` returns, but that error holds only ``DRT-1231``. The loop therefore took its fallback: it stripped every signal wire and routed the whole block from its global routes. That route went 59,936, 12,294, 10,532, 1,362, 1,046, 1,030 and 1,023 violations over its first seven passes, and then stood at 1,022 to the thirtieth. The passes after the seventh took under a minute each, so the router no longer worked on them. The extracted setup of -921 ps runs through the loader's column-select broadcast: a BUFx2 drives 110 fF at a 525 ps slew, and an OAI22 behind it takes 1.19 ns. On drt-6v the same logic met timing, and the cause in the new wiring has not been traced. The database is not used.
+- Setting the 517 stripe members inside their stripe's box and legalizing again with the regions lifted sent 503 of them back out. The sites that they were set on were taken, and the legalizer moves a cell to the nearest free site, wherever that is. The move also ran while the fillers were still in place.
+
+Fixes (commit af018e6, not yet run in the stage):
+
+- The router's log is teed while it runs, and every pin named in its DRT-1231 lines has its instance's nets unrouted before the retry. A stop of any other kind, or a route that ends with violations, now stops the stage. A route from nothing is not an ECO.
+- ``stripe_return.tcl`` looks row by row for a free run of sites inside the stripe, after the fillers are removed, and places each member there in the row's orientation. Those cells stay locked through the later legalizations. A trial on drt-6v (the routed database, fillers removed, then ``check_placement``) placed all 517 legally inside their stripes in 112 s: 511 within 40 rows, and the last six, in the narrow loader stripe at the west edge, within 400 rows. The largest move was 24.4 um.
