@@ -2,9 +2,9 @@
 
 Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip's logic die: 6 rows of 8 SIMD processing elements, one 256 x 128 SRAM bank per row, a sequencer with a 256 x 32 program store, a window loader on a 128-bit pixel stream, a result reducer with a 256 x 64 result store on a 64-bit result stream, and an AHB-Lite control port on its own clock. It finds corners with a Harris score and tracks them by full-search block matching. It is built flat in ASAP7 for 900 MHz at the slow corner, with its own Yosys and OpenROAD flow driven by make.
 
-![Placed layout with the stores standing, run dpl-6u](runs/place6u/placed.png)
+![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**, and no routed database or GDS exists yet. It has been taken through the clock tree, hold repair (setup +19.8 ps at SS, hold +7.8 ps at FF, with placement parasitics) and global routing without overflow. Detailed routing at full size found no access point for the pins of the two stores (each pin that it tried, and by their geometry every pin on that edge), which lay on their side in the floorplan of that run; the floorplan now stands them with their pin edges facing each other, and the flow has run again from the floorplan through detailed placement on it (dpl-6u: +51.6 ps at SS with ideal clocks, floorplan check and early sign-off passing) and its clock tree (cts-6u), where setup fell to -55.8 ps and skew rose to 125 ps for a cause still to be traced; its global route is clean (grt-6u, overflow 0, setup -22.9 ps at SS). Detailed routing of it (drt-6u) stalled near 1,460 violations, nearly all `Rect Only` on M2, M4 and M5, on clock nets by the router's report; it was stopped in its 19th of 30 passes (`runs/route6.rst`). ECO, GDS and the whole sign-off run wait on that. Sign-off's logic checks have run on the netlist after hold repair (size, structure, crossings, equiv and gatesim pass; rtl cannot read the RTL, a pending row with the reason `tool:`).
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -19,13 +19,13 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | AHB and interrupt budget | 1.1 ns | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Modes | func, shift at 100 MHz | both SDCs read by early sign-off | early-6, 0366f45 | constrained |
-| Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the previous RTL's tree database (`make scan-shift`, 16 of 16 chains, no mismatch) | dpl-6s, cts-6x | met |
+| Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the routed database (`make scan-shift`, 16 of 16 chains, 24,267 flip-flops, no mismatch; the moved-input fault is caught) | dpl-6s; signoff-6w, af018e6 | met |
 | Clock gating throughout | every enabled group | 1,883 clock gates; 84.5% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | cts-6s, 9ce54e2 | met |
-| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 125.1 ps at SS, 90.0 ps at FF with the stores standing | cts-6s, 9ce54e2; cts-6u, 91cabb8 | missed |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) on the previous floorplan; 450.3 to 575.4 ps with the stores standing | cts-6s, 9ce54e2; cts-6u, 91cabb8 | missed |
-| SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree | dpl-6s, cts-6s, 9ce54e2 | met |
+| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 125.1 ps at SS, 90.0 ps at FF with the stores standing; 119.2 ps at SS, 93.4 ps at FF on the routed database | cts-6s, 9ce54e2; cts-6u, 91cabb8; signoff-6w, af018e6 | missed |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) on the previous floorplan; 450.3 to 575.4 ps with the stores standing; 422.8 to 542.0 ps (264.3 to 357.7 ps at FF) on the routed database | cts-6s, 9ce54e2; cts-6u, 91cabb8; signoff-6w, af018e6 | missed |
+| SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree, 18.1% on the routed database | dpl-6s, cts-6s, 9ce54e2; signoff-6w, af018e6 | met |
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
-| Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement | dpl-6s, 9ce54e2 | met |
+| Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement; 63.2% on the routed database, and 66.3% to 67.8% in the stripes against their band of 49% to 61% | dpl-6s, 9ce54e2; signoff-6w, af018e6 | met at the start; stripes missed |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
 | Layers | M1-M7 signal, M8-M9 power | routed on M2-M7 without a DRC violation (router and sign-off drc), power grid to M9 | drt-6v, signoff-6v; b46355e | met |
 | Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | not measured (no routed database) | | open |
