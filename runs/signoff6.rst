@@ -54,3 +54,17 @@ Fixes after signoff-6v
 A trial STA at SS on the signoff-6v database, with its SPEF, read the changed shift SDC (``openroad`` with the same Liberty files; not the sign-off command). It found 24,136 D pins on ``core_clk`` and 133 on ``hclk``. The 44 D-pin misses were gone. The worst ``hclk`` to ``core_clk`` hold path left was a scan input with 4.7 ns to spare, and the 13 scan-input misses stood as before (-91.3 ps worst).
 
 **Scan ports and port buffers in the ECO stage.** The ECO stage now gives the scan ports their shift budgets from the shift SDC (input and output delay against the mean ``core_clk`` arrival, with the functional SDC's hold exceptions on them taken off) before its hold round. It buffers every port whose net meets anything but a buffer, an inverter or a delay cell: a BUFx2 beside the pin, built in the database so that each port keeps its own net. It also sets each stripe member that lies outside its stripe back inside the stripe's box before legalization.
+
+signoff-6w: the whole run again, with the fixed shift SDC
+---------------------------------------------------------
+
+The ECO stage left no usable database again (eco-6w in ``route6.rst``), so ``scripts/signoff.sh`` (commit af018e6, ``SIGNOFF_JOBS=12``) was run on the same final database as signoff-6v, made from drt-6v. What changed from signoff-6v: the shift SDC of commit da491e2, and ``make signoff``'s side steps, which now run beside the command (the IR runs at SS and FF on two jobs each, then the scan simulations and targets). The command started at 06:02:54.
+
+The side steps, all passing:
+
+- IR at SS: 92.7 mW under the power-virus run; worst drop VDD 11.4 mV (1.81% of 0.63 V) at ``clkbuf_leaf_150_core_clk_regs`` (270.4, 131.5) and VSS 10.9 mV (1.73%), against the limit of 2.4% at this load. Power and IR took 824 s and 1,079 s from the run's start.
+- IR at FF: 110.1 mW; VDD 11.5 mV (1.49% of 0.77 V), VSS 12.7 mV (1.65%).
+- The IR maps of both (``make ir-maps`` on each run's ``ir`` folder) are in ``signoff6w/``. The worst VDD drop lies beside the east bank pair, under a VSS bump and between VDD bumps. The west edge beside the loader stripe is the other warm area.
+- ``scan-shift``: 16 of 16 chains flushed at gate level on the routed netlist, 24,267 flip-flops, lengths 1,516 and 1,517, no mismatch in three clock alignments. ``scan-shift-fault``: the moved scan input is caught (``SCAN FAULT DETECTED``).
+- ``targets``: insertion 422.8 to 542.0 ps at SS (264.3 to 357.7 ps at FF), core skew 119.2 ps at SS and 93.4 ps at FF, SLVT 18.1%, utilization 63.2% over the notched core and 66.3% to 67.8% per stripe, 16 chains within 0.07%, pins on their edges. The misses of skew, insertion and stripe utilization stand in ``signoff/pending``.
+- ``fourstate`` and ``gds-picture`` passed.

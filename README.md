@@ -70,8 +70,8 @@ The project needs the installed `signoff` command, which is the project's sign-o
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
 - The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
-- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104), and its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization. Both causes are fixed in the flow (commit c1ccc18), and the fixed stage has not been run. The GDS and the first whole sign-off run were therefore made from the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`, signoff-6v in `runs/signoff6.rst`), which still carries its setup, hold and slew misses.
-- The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC times the functional crossings into the synchronizers, which miss hold by up to 311 ps, and 74 ports reach logic with no buffer. Both stand in `signoff/pending`, unfixed.
+- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104). Its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization (eco-6v). The third (eco-6w) also buffered the ports, gave the scan ports their shift budgets and set the stripe members back. It made its repairs as written, but a pin-access stop (DRT-1231) in its route sent it to a fallback that stripped every signal wire and routed the whole block again from its global routes, and that route left 1,022 violations and setup of -921 ps. The retry now reads the pins from the router's log and unroutes only their instances' nets, and a route left with violations stops the stage. Stripe members go back on free sites found row by row, which placed all 517 legally inside their stripes in a trial on drt-6v. These fixes (commit af018e6) have not been run in the stage. The GDS and both whole sign-off runs were therefore made on the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`).
+- The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC timed the functional crossings into D pins, which missed hold by up to 311 ps, and 74 ports reach logic with no buffer. The shift SDC now declares hold false from each clock into the other clock's D pins, which are not captured while `scan_en` is high; the lockup latch's path into a scan input keeps its check. The second whole run (signoff-6w) read that SDC. The ECO stage now buffers the ports and repairs the scan inputs' shift hold, which the functional SDC left without a hold relation (12 scan inputs short by up to 91 ps at SS). The port buffers wait on the ECO database.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
 - The pdngen via arrays that join the M1 and M2 rails (4.6 million V1 cuts at full size) are rebuilt at 0.54 um before global routing (`thin_rail_vias.tcl`), which cut the router's memory on the 2-row build; pin access at full size still took 12 minutes at 14 threads.
