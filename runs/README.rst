@@ -59,3 +59,5 @@ eco-6v is ``make eco`` on drt-6v: a first try stopped in its drive repair, and a
 eco-6w is ``make eco`` of commit da491e2 on drt-6v, with port buffers, the scan ports' shift budgets and the stripe members set back. A pin-access stop in its route sent it to its fallback, which routed the whole block again from the global routes and left 1,022 violations and setup of -921 ps (extracted, hold at FF), so its database is not used (``route6.rst``).
 
 The first whole sign-off run, signoff-6v, was made on drt-6v through the final stage, and is recorded in ``signoff6.rst``.
+
+signoff-6w, the second whole sign-off run, was made on the same database with the fixed shift SDC, and is recorded in ``signoff6.rst`` with its IR maps in ``signoff6w/``.

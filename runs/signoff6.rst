@@ -68,3 +68,45 @@ The side steps, all passing:
 - ``scan-shift``: 16 of 16 chains flushed at gate level on the routed netlist, 24,267 flip-flops, lengths 1,516 and 1,517, no mismatch in three clock alignments. ``scan-shift-fault``: the moved scan input is caught (``SCAN FAULT DETECTED``).
 - ``targets``: insertion 422.8 to 542.0 ps at SS (264.3 to 357.7 ps at FF), core skew 119.2 ps at SS and 93.4 ps at FF, SLVT 18.1%, utilization 63.2% over the notched core and 66.3% to 67.8% per stripe, 16 chains within 0.07%, pins on their edges. The misses of skew, insertion and stripe utilization stand in ``signoff/pending``.
 - ``fourstate`` and ``gds-picture`` passed.
+
+The command's lines as they stood at 07:57, when this record was written (times from 06:02:54)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  size         2 of 2 items passed, 57 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  design       14 of 14 items passed, 89 s
+    PASS  structure    7 of 7 items passed, 98 s
+    OPEN  rtl          0 of 1 items passed, 133 s
+    PASS  bench        13 of 13 items passed, 153 s
+    PASS  coverage     4 of 4 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 264 s
+    PASS  mutants      2 of 2 items passed, 294 s
+    PASS  crossings    6 of 6 items passed, 310 s
+    PASS  gatesim      18 of 18 items passed, 806 s
+    PASS  drc          3 of 3 items passed, 945 s
+    OPEN  electrical   6 of 13 items passed, 2903 s
+    PASS  parasitics   3 of 3 items passed, 2906 s
+    OPEN  slack        41 of 48 items passed, 2910 s
+    PASS  corners      11 of 11 items passed, 2912 s
+    PASS  exceptions   3 of 3 items passed, 5861 s
+    FAIL  clocks       14 of 16 items passed, 5861 s
+    PASS  sdc          21 of 21 items passed, 5861 s
+    PASS  constrained  19 of 19 items passed, 5861 s
+    PASS  lvs          7 of 7 items passed, 5923 s
+    PASS  power        4 of 4 items passed, 6081 s
+    OPEN  placement    3 of 4 items passed, 6086 s
+    PASS  grid         7 of 7 items passed, 6185 s
+    PASS  ir           2 of 2 items passed, 6463 s
+    PASS  macros       15 of 15 items passed, 6601 s
+    PASS  routing      6 of 6 items passed, 6740 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+
+What the command found on this database, besides the misses of signoff-6v that stand unchanged (setup -34.5 ps at SS, func hold -20.4 ps at FF, 1,092 slew pins at SS, 74 unbuffered ports, 517 cells outside their stripes):
+
+- ``slack``, ``shift``: hold now misses by 91.3 ps at SS (13 endpoints), 80.3 ps at TT (22) and 74.0 ps at FF (253), where signoff-6v had 311 ps. The worst path runs from ``scan_in[0]`` to ``u_loader.read_group[1]_reg/SI``. The 44 D-pin crossings are gone. The ECO stage's hold round now covers the scan inputs; the rest are chain hops that miss in ``func`` too.
+- ``clocks``: clock-pin slew at TT is 83.1 ps at ``u_loader.transpose[804]_reg/CLK`` against 60 ps, with 22 of 24,270 pins over in both modes. The leaf buffer of that transpose pair's gated clock (``clkbuf_1_0_0_u_loader.gen_line[1].gen_column[5].pair_clk``, BUFx12f) drives eight flip-flops over 39 fF, and the wire to this one adds 26 ps. signoff-6v never reached this check. Where the pair's flip-flops lie has not yet been looked at.
+- ``power`` and ``ir`` at TT: 96.7 mW; drop 1.57% on VDD (of 0.70 V) and 1.59% on VSS, against 2.4%.
+- The timing audits of ``shift`` and ``func`` at SS took 23 and about 25 minutes on one thread each (06:52 to 07:15, 07:15 to about 07:40).

@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer. The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,13 +12,13 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing (row 0 bank write data); the ECO repair reached +2.7 ps but its database was not written | grt-6v, drt-6v, eco-6v; b46355e, c1ccc18 | open: ECO stage to rerun |
-| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing | grt-6v, drt-6v; b46355e | open: ECO stage to rerun |
-| Fabric clock, asynchronous | 2.5 ns | met after detailed placement | dpl-6g, 2956ab6 | open: not routed |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing and at sign-off (10 endpoints, row 0 bank write data); the ECO repair reached +2.7 ps before its route, and its route failed (eco-6w) | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO stage to rerun |
+| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing and at sign-off (242 endpoints); in shift mode -74.0 ps at FF and -91.3 ps at SS, on scan inputs | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO stage to rerun |
+| Fabric clock, asynchronous | 2.5 ns | met at sign-off on the routed database (no `hclk` setup miss in either mode) | signoff-6w, af018e6 | met |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | AHB and interrupt budget | 1.1 ns | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
-| Modes | func, shift at 100 MHz | both SDCs read by early sign-off | early-6, 0366f45 | constrained |
+| Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off; the shift SDC no longer checks hold from one clock into the other's D pins | signoff-6w, af018e6 | constrained |
 | Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the routed database (`make scan-shift`, 16 of 16 chains, 24,267 flip-flops, no mismatch; the moved-input fault is caught) | dpl-6s; signoff-6w, af018e6 | met |
 | Clock gating throughout | every enabled group | 1,883 clock gates; 84.5% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | cts-6s, 9ce54e2 | met |
 | Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 125.1 ps at SS, 90.0 ps at FF with the stores standing; 119.2 ps at SS, 93.4 ps at FF on the routed database | cts-6s, 9ce54e2; cts-6u, 91cabb8; signoff-6w, af018e6 | missed |
@@ -28,7 +28,7 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement; 63.2% on the routed database, and 66.3% to 67.8% in the stripes against their band of 49% to 61% | dpl-6s, 9ce54e2; signoff-6w, af018e6 | met at the start; stripes missed |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
 | Layers | M1-M7 signal, M8-M9 power | routed on M2-M7 without a DRC violation (router and sign-off drc), power grid to M9 | drt-6v, signoff-6v; b46355e | met |
-| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | not measured (no routed database) | | open |
+| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.81% VDD and 1.73% VSS at SS (92.7 mW), 1.49% and 1.65% at FF (110.1 mW), 1.57% and 1.59% at TT (96.7 mW); maps in `runs/signoff6w/` | signoff-6w, af018e6 | met |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | sign-off bench, 9ce54e2 | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | sign-off bench, 6908738 | met |
 | Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | sign-off bench and rows8, 6908738 | met |
