@@ -69,7 +69,7 @@ The side steps, all passing:
 - ``targets``: insertion 422.8 to 542.0 ps at SS (264.3 to 357.7 ps at FF), core skew 119.2 ps at SS and 93.4 ps at FF, SLVT 18.1%, utilization 63.2% over the notched core and 66.3% to 67.8% per stripe, 16 chains within 0.07%, pins on their edges. The misses of skew, insertion and stripe utilization stand in ``signoff/pending``.
 - ``fourstate`` and ``gds-picture`` passed.
 
-The command's lines as they stood at 07:57, when this record was written (times from 06:02:54)::
+The command ended at about 08:03 (times from 06:02:54)::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   frozen       the configuration freezes nothing
@@ -103,10 +103,14 @@ The command's lines as they stood at 07:57, when this record was written (times 
     PASS  routing      6 of 6 items passed, 6740 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 512 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pea (not signed off): 24 passed; failed: clocks, record; open: rtl, placement, slack, electrical; not applicable: frozen, antenna, rebuilt, levels
 
 What the command found on this database, besides the misses of signoff-6v that stand unchanged (setup -34.5 ps at SS, func hold -20.4 ps at FF, 1,092 slew pins at SS, 74 unbuffered ports, 517 cells outside their stripes):
 
 - ``slack``, ``shift``: hold now misses by 91.3 ps at SS (13 endpoints), 80.3 ps at TT (22) and 74.0 ps at FF (253), where signoff-6v had 311 ps. The worst path runs from ``scan_in[0]`` to ``u_loader.read_group[1]_reg/SI``. The 44 D-pin crossings are gone. The ECO stage's hold round now covers the scan inputs; the rest are chain hops that miss in ``func`` too.
 - ``clocks``: clock-pin slew at TT is 83.1 ps at ``u_loader.transpose[804]_reg/CLK`` against 60 ps, with 22 of 24,270 pins over in both modes. The leaf buffer of that transpose pair's gated clock (``clkbuf_1_0_0_u_loader.gen_line[1].gen_column[5].pair_clk``, BUFx12f) drives eight flip-flops over 39 fF, and the wire to this one adds 26 ps. signoff-6v never reached this check. Where the pair's flip-flops lie has not yet been looked at.
 - ``power`` and ``ir`` at TT: 96.7 mW; drop 1.57% on VDD (of 0.70 V) and 1.59% on VSS, against 2.4%.
+- ``record``: ``runs/signoff.csv`` has no row for the block, since no whole run has been made with ``--record``. This database's figures are to move with the ECO, so none were recorded from it (a pending row).
 - The timing audits of ``shift`` and ``func`` at SS took 23 and about 25 minutes on one thread each (06:52 to 07:15, 07:15 to about 07:40).

@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer. The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w (`SIGNOFF FAIL`: 24 checks passed) also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer, and no recorded figures (`runs/signoff.csv`). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
