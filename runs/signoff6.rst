@@ -64,7 +64,7 @@ The side steps, all passing:
 
 - IR at SS: 92.7 mW under the power-virus run; worst drop VDD 11.4 mV (1.81% of 0.63 V) at ``clkbuf_leaf_150_core_clk_regs`` (270.4, 131.5) and VSS 10.9 mV (1.73%), against the limit of 2.4% at this load. Power and IR took 824 s and 1,079 s from the run's start.
 - IR at FF: 110.1 mW; VDD 11.5 mV (1.49% of 0.77 V), VSS 12.7 mV (1.65%).
-- The IR maps of both (``make ir-maps`` on each run's ``ir`` folder) are in ``signoff6w/``. The worst VDD drop lies beside the east bank pair, under a VSS bump and between VDD bumps. The west edge beside the loader stripe is the other warm area.
+- The IR maps of both (``make ir-maps`` on each run's ``ir`` folder) are in ``signoff6w/``, with those of the command's own TT run (``ir_tt_*.png``, the ``ir-maps`` step). The worst VDD drop lies beside the east bank pair, under a VSS bump and between VDD bumps. The west edge beside the loader stripe is the other warm area.
 - ``scan-shift``: 16 of 16 chains flushed at gate level on the routed netlist, 24,267 flip-flops, lengths 1,516 and 1,517, no mismatch in three clock alignments. ``scan-shift-fault``: the moved scan input is caught (``SCAN FAULT DETECTED``).
 - ``targets``: insertion 422.8 to 542.0 ps at SS (264.3 to 357.7 ps at FF), core skew 119.2 ps at SS and 93.4 ps at FF, SLVT 18.1%, utilization 63.2% over the notched core and 66.3% to 67.8% per stripe, 16 chains within 0.07%, pins on their edges. The misses of skew, insertion and stripe utilization stand in ``signoff/pending``.
 - ``fourstate`` and ``gds-picture`` passed.
@@ -114,3 +114,5 @@ What the command found on this database, besides the misses of signoff-6v that s
 - ``power`` and ``ir`` at TT: 96.7 mW; drop 1.57% on VDD (of 0.70 V) and 1.59% on VSS, against 2.4%.
 - ``record``: ``runs/signoff.csv`` has no row for the block, since no whole run has been made with ``--record``. This database's figures are to move with the ECO, so none were recorded from it (a pending row).
 - The timing audits of ``shift`` and ``func`` at SS took 23 and about 25 minutes on one thread each (06:52 to 07:15, 07:15 to about 07:40).
+
+``make signoff``'s steps ended at about 08:05 with ``8 passed, 1 failed``: every side step passed, and the one failure is the command's own ``SIGNOFF FAIL``.
