@@ -88,7 +88,7 @@ route: cts
 
 eco: route
 	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl \
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/clock_split.tcl \
 	  $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 final: eco

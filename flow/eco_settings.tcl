@@ -4,3 +4,7 @@
 # setup repair in the ECO stage, on extracted parasitics, where few endpoints are left (the resizer took seven
 # moves for six endpoints on hold-6u, and did not finish a pass where thousands missed)
 set eco_setup_repair 1
+# Clock leaves split in two (clock_split.tcl): worst clock-pin slew at SS (ps) and span of the sinks (um) over
+# which a leaf gets a second leaf buffer
+set eco_clock_split_slew 40
+set eco_clock_split_span 60

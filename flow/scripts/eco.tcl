@@ -155,8 +155,18 @@ puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew %d, capa
 puts $handle "port buffers [llength $port_buffers]: $port_buffers"
 puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
   [dict size $moved_cells] [expr {$::stripe_return_move / double([$block getDbUnitsPerMicron])}]]
+# Clock leaves of the loader's pair clocks get a second leaf buffer (clock_split.tcl). The limit is read at SS
+# on the routed parasitics: the worst leaf read 92.2 ps at SS where sign-off read 83.1 ps at TT against its
+# 60 ps clock-pin limit, so 40 ps at SS keeps about 20 ps from the limit. Spans over 60 um are the 110
+# transpose-pair leaves, each about 80 um tall in the narrow loader stripe, and no other clock leaf.
+source $script_dir/clock_split.tcl
+set split_buffers [split_clock_leaves $eco_clock_split_slew $eco_clock_split_span]
+puts $handle "clock leaves split (worst clock-pin slew over $eco_clock_split_slew ps, sinks over $eco_clock_split_span um): [llength $split_buffers]"
+foreach line $::clock_split_report {
+  puts $handle "  $line"
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
-    && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0} {
+    && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0} {
   puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
   close $handle
   file copy -force $out_dir/10_drt.odb $out_dir/11_eco.odb
@@ -321,6 +331,16 @@ foreach corner {ss ff} {
     [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
 }
 puts $handle "max slew violations [sta::max_slew_violation_count], max capacitance [sta::max_capacitance_violation_count]"
+set worst_clock_slew 0.0
+set worst_clock_pin ""
+foreach pin [get_pins -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if {$slew > $worst_clock_slew} {
+    set worst_clock_slew $slew
+    set worst_clock_pin [get_full_name $pin]
+  }
+}
+puts $handle [format "worst clock-pin slew at SS or FF %.1f ps, at %s" $worst_clock_slew $worst_clock_pin]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
   > $report_dir/eco_paths.txt

@@ -1,0 +1,130 @@
+# Clock leaves whose flip-flops stand far apart get a second leaf buffer.
+#
+# The loader's transpose buffer lies in the narrow loader stripe at the west edge, and the tree builder gave
+# each pair clock two leaf buffers (BUFx12f), each driving eight flip-flops spread over about 85 um of that
+# stripe's height. The leaf wire then slows the clock edge at the far flip-flops: the second whole sign-off
+# run read 83.1 ps at TT at u_loader.transpose[804]_reg/CLK against the 60 ps clock-pin limit, 22 pins over,
+# all on such leaves. Here the sinks of each such leaf are cut in two at the median along the leaf's longer
+# side; the half farther from the leaf buffer moves to a copy of that buffer, which is driven from the same
+# net and set at its half's median, so that the clock passes the same number of buffers to every flip-flop.
+#
+# A leaf is split when its worst clock-pin slew, over the loaded corners, is above slew_limit_ps and its
+# sinks span more than span_limit_um along the longer side. Returns the names of the new buffers;
+# ::clock_split_report lists one line a split leaf (net, sinks, span, worst slew before).
+set ::clock_split_report {}
+proc split_clock_leaves {slew_limit_ps span_limit_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set power [$block findNet VDD]
+  set ground [$block findNet VSS]
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || $driver eq "NULL" || [llength $sinks] < 4 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    if {![string match clkbuf_* [$driver_inst getName]] || ![string match BUF* [[$driver_inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [expr {max($dx, $dy) / double($dbu)}]
+    if {$span <= $span_limit_um} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm $sinks {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+      if {$pin eq ""} {
+        error "clock_split: no timing pin for [[$iterm getInst] getName]/CLK"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst > $slew_limit_ps} {
+      lappend candidates [list $net $driver $sinks $xs $ys [expr {$dy >= $dx}] $span $worst]
+    }
+  }
+
+  set new_buffers {}
+  set count 0
+  foreach candidate $candidates {
+    lassign $candidate net driver sinks xs ys upright span worst
+    set driver_inst [$driver getInst]
+    set input_net NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        set input_net [$iterm getNet]
+        set input_name [[$iterm getMTerm] getName]
+      }
+    }
+    if {$input_net eq "NULL"} {
+      error "clock_split: leaf buffer [$driver_inst getName] has no input net"
+    }
+    # sinks in order along the longer side, cut at the median
+    set order {}
+    foreach iterm $sinks x $xs y $ys {
+      lappend order [list [expr {$upright ? $y : $x}] $x $y $iterm]
+    }
+    set order [lsort -integer -index 0 $order]
+    set half [expr {[llength $order] / 2}]
+    set low [lrange $order 0 [expr {$half - 1}]]
+    set high [lrange $order $half end]
+    lassign [$driver_inst getLocation] driver_x driver_y
+    set driver_at [expr {$upright ? $driver_y : $driver_x}]
+    set low_mid [lindex $low [expr {[llength $low] / 2}] 0]
+    set high_mid [lindex $high [expr {[llength $high] / 2}] 0]
+    set far [expr {abs($low_mid - $driver_at) > abs($high_mid - $driver_at) ? $low : $high}]
+    set middle [lindex $far [expr {[llength $far] / 2}]]
+    lassign $middle - x y
+
+    incr count
+    set name clkbuf_split_$count
+    while {[$block findInst $name] ne "NULL"} {
+      incr count
+      set name clkbuf_split_$count
+    }
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set new_net [odb::dbNet_create $block clknet_split_$count]
+    $new_net setSigType CLOCK
+    [$copy findITerm VDD] connect $power
+    [$copy findITerm VSS] connect $ground
+    [$copy findITerm $input_name] connect $input_net
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    foreach entry $far {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    lappend new_buffers $name
+    lappend ::clock_split_report [format "%s: %d sinks over %.1f um, worst clock-pin slew %.1f ps; %d moved to %s" \
+      [string map {\\ {}} [$net getName]] [llength $sinks] $span $worst [llength $far] $name]
+  }
+  return $new_buffers
+}
