@@ -154,6 +154,7 @@ ci-flow:
 
 SIGNOFF_CONFIG := signoff/pea.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?= 0
 
 .PHONY: bench mutants coverage fourstate rows8 model-check cases early ci signoff
 
@@ -195,4 +196,4 @@ ci:
 
 # everything from a clean checkout to GDS, then the full sign-off and the project's own checks; not part of CI
 signoff: final
-	env PEA_BUILD=$(PEA_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) scripts/signoff.sh
+	env PEA_BUILD=$(PEA_BUILD) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff.sh

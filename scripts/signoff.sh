@@ -9,6 +9,11 @@ cd "$(dirname "$0")/.."
 
 build=${PEA_BUILD:-build/pea}
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD=1 writes the command's figures to runs/signoff.csv (its --record), to be committed
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 log_dir=build/signoff-all
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
@@ -23,7 +28,7 @@ step() {
 }
 
 # the sign-off command reads files under $build; patience for a block of this size
-step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs" &
+step command signoff run signoff/pea.toml -D build="$build" --out build/signoff/pea -j "$jobs" "${record[@]}" &
 # static IR drop at the slow and fast corners too, by the same limit, each in a folder of its own; then the
 # project's scan simulations and targets, while the command runs on
 side=${SIGNOFF_SIDE_JOBS:-2}
