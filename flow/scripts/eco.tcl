@@ -165,6 +165,14 @@ puts $handle "clock leaves split (worst clock-pin slew over $eco_clock_split_sle
 foreach line $::clock_split_report {
   puts $handle "  $line"
 }
+# The edit leaves the estimator with nets to update, and repair_design would stop on it (EST-0104): the
+# parasitics are estimated and read again.
+if {[llength $split_buffers] > 0} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/10_drt.spef
+  }
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
     && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0} {
   puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
