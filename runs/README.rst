@@ -34,6 +34,7 @@ grt-6v     6        global route        -18.2      -57.9        -19.4   0       
 drt-6v     6        detailed route      -34.5      -110.3       -20.4   \-        0      19,271 (synth)
 eco-6v     6        ECO, stopped        \-         \-           \-      \-        0      19,271 (synth)
 eco-6w     6        ECO, routed again   -921.0     -43,033      -44.1   \-        1,022  19,271 (synth)
+eco-6x     6        ECO, cut off        \-         \-           \-      \-        \-     19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -57,6 +58,8 @@ drt-6v is the detailed route of grt-6v in the same run: no violation after the s
 eco-6v is ``make eco`` on drt-6v: a first try stopped in its drive repair, and a second routed its 1,857 new and changed cells without a violation and then stopped in the fill step on 17 overlapping cells, so it left no database and no extracted timing (``route6.rst``).
 
 eco-6w is ``make eco`` of commit da491e2 on drt-6v, with port buffers, the scan ports' shift budgets and the stripe members set back. A pin-access stop in its route sent it to its fallback, which routed the whole block again from the global routes and left 1,022 violations and setup of -921 ps (extracted, hold at FF), so its database is not used (``route6.rst``).
+
+eco-6x is ``make eco`` of commit ea371c1 on drt-6v, with the clock leaves of the loader's pair clocks split in two. Its repair and legalizations ran, and the machine was lost in the first pass of its route, so it has no figures (``route6.rst``).
 
 The first whole sign-off run, signoff-6v, was made on drt-6v through the final stage, and is recorded in ``signoff6.rst``.
 

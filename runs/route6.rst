@@ -217,3 +217,21 @@ Fixes (commit af018e6, not yet run in the stage):
 
 - The router's log is teed while it runs, and every pin named in its DRT-1231 lines has its instance's nets unrouted before the retry. A stop of any other kind, or a route that ends with violations, now stops the stage. A route from nothing is not an ECO.
 - ``stripe_return.tcl`` looks row by row for a free run of sites inside the stripe, after the fillers are removed, and places each member there in the row's orientation. Those cells stay locked through the later legalizations. A trial on drt-6v (the routed database, fillers removed, then ``check_placement``) placed all 517 legally inside their stripes in 112 s: 511 within 40 rows, and the last six, in the narrow loader stripe at the west edge, within 400 rows. The largest move was 24.4 um.
+
+eco-6x: the ECO stage with the clock-leaf split, cut off in its route
+---------------------------------------------------------------------
+
+``make eco FLOW_THREADS=12`` of commit ea371c1 on drt-6v, started at 08:52. Against eco-6w it adds the DRT-1231 retry by pin name, the stripe members placed on free sites inside their stripes (``stripe_return.tcl``), and the clock-leaf split (``clock_split.tcl``). The split answers the clock-pin slew miss of signoff-6w (``signoff6.rst``): a query of the signoff-6w database at TT found 110 clock leaves whose sinks span more than 60 um along the longer side, all of them pair clocks of the loader's transpose buffer, and 106 of these over 40 ps at SS. The worst, ``clknet_1_0_0_u_loader.gen_line[1].gen_column[5].pair_clk``, drives eight flip-flops at x 2.4 to 4.7 um and y 23.8 to 109.1 um from a BUFx12f at y 77 um (83.1 ps at TT, 92.2 ps at SS). The split cuts a leaf's sinks at their median along the longer side and gives the far half a copy of the leaf buffer at its own median, on the same input net. The stage's report, as far as it came::
+
+    before: setup wns -34.5 ps, hold wns -70.8 ps, slew 1117, capacitance 0
+    port buffers 76: ...
+    stripe members set back inside their stripe on free sites: 517, the largest move 24.4 um
+    clock leaves split (worst clock-pin slew over 40 ps, sinks over 60 um): 106
+    hold: 1331 endpoints within 10 ps at SS or FF; 1331 chains of 1337 delay cells; ...
+    stripe members outside their stripe after legalization: 1
+    chain cells stepped down where setup could not carry them: 67
+    stripe members outside their stripe after legalization: 1
+
+A first try (commit 9d6002a, without the re-estimate) stopped in ``repair_design`` on ``EST-0104``: the split's new nets left the estimator with nets to update. The stage now estimates placement parasitics and reads the routed SPEF again after the split (commit ea371c1). The one stripe member left outside after legalization has not been traced; a resized member, which ``stripe_return.tcl`` does not lock, is the likely cause.
+
+The repair and both legalizations were done by about 09:09. Unrouting the touched nets and ``global_route -end_incremental`` ran on one thread for about 25 minutes. Detailed routing started at 09:34 and counted 9,816 violations at 30% of its first pass, 16,395 at 60% and 22,795 at 80 to 90%, at 46 of the machine's 47 GB. The machine was then lost, and with it the run and the build folder, so eco-6x left no database and no figure after repair. The next run starts from an empty build folder, rebuilds drt-6v at 12 threads, and runs the ECO at 10 threads for less memory in the route.
