@@ -235,3 +235,8 @@ eco-6x: the ECO stage with the clock-leaf split, cut off in its route
 A first try (commit 9d6002a, without the re-estimate) stopped in ``repair_design`` on ``EST-0104``: the split's new nets left the estimator with nets to update. The stage now estimates placement parasitics and reads the routed SPEF again after the split (commit ea371c1). The one stripe member left outside after legalization has not been traced; a resized member, which ``stripe_return.tcl`` does not lock, is the likely cause.
 
 The repair and both legalizations were done by about 09:09. Unrouting the touched nets and ``global_route -end_incremental`` ran on one thread for about 25 minutes. Detailed routing started at 09:34 and counted 9,816 violations at 30% of its first pass, 16,395 at 60% and 22,795 at 80 to 90%, at 46 of the machine's 47 GB. The machine was then lost, and with it the run and the build folder, so eco-6x left no database and no figure after repair. The next run starts from an empty build folder, rebuilds drt-6v at 12 threads, and runs the ECO at 10 threads for less memory in the route.
+
+drt-6v rebuilt on a new machine
+-------------------------------
+
+The machine that eco-6x ran on was replaced, and ``make route FLOW_THREADS=12`` of commit 0a31bc5 rebuilt drt-6v from an empty build folder, from 10:18 to 13:01 (2 hours 43 minutes; the 24 GB swap file was added by hand again, uncommitted). Its global-route report equals grt-6v's (setup -18.2 ps, TNS -57.9 ps at SS, hold -19.4 ps at FF, 287 slew misses, overflow 0), its detailed route gave the same violation counts after each of its seven passes (55,330, 10,521, 8,859, 223, 19, 6 and 0), and its extracted timing equals drt-6v's (``detail_route_timing.txt``: setup -34.5 ps, TNS -110.3 ps at SS, hold -20.4 ps at FF, 1,117 slew misses). The flow repeats at 12 threads, so the ECO runs below start from the drt-6v database.
