@@ -35,6 +35,7 @@ drt-6v     6        detailed route      -34.5      -110.3       -20.4   \-      
 eco-6v     6        ECO, stopped        \-         \-           \-      \-        0      19,271 (synth)
 eco-6w     6        ECO, routed again   -921.0     -43,033      -44.1   \-        1,022  19,271 (synth)
 eco-6x     6        ECO, cut off        \-         \-           \-      \-        \-     19,271 (synth)
+eco-6y     6        ECO, stopped        \-         \-           \-      \-        7,108  19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -60,6 +61,8 @@ eco-6v is ``make eco`` on drt-6v: a first try stopped in its drive repair, and a
 eco-6w is ``make eco`` of commit da491e2 on drt-6v, with port buffers, the scan ports' shift budgets and the stripe members set back. A pin-access stop in its route sent it to its fallback, which routed the whole block again from the global routes and left 1,022 violations and setup of -921 ps (extracted, hold at FF), so its database is not used (``route6.rst``).
 
 eco-6x is ``make eco`` of commit ea371c1 on drt-6v, with the clock leaves of the loader's pair clocks split in two. Its repair and legalizations ran, and the machine was lost in the first pass of its route, so it has no figures (``route6.rst``).
+
+eco-6y is the same ECO run again on drt-6v, rebuilt from an empty build folder with the same figures (10 threads for the ECO). Its repairs repeated eco-6x's to the count; its route stopped at the start of its third pass on three untouched pins without an access point (29,781 and 3,546 violations after the first two), its first retry stopped the same way on a fourth pin (33,392 and 7,108), and its second retry was stopped at the end of the session, so its DRC figure is the router's own count after its last pass and it left no database (``route6.rst``).
 
 The first whole sign-off run, signoff-6v, was made on drt-6v through the final stage, and is recorded in ``signoff6.rst``.
 

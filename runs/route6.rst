@@ -240,3 +240,24 @@ drt-6v rebuilt on a new machine
 -------------------------------
 
 The machine that eco-6x ran on was replaced, and ``make route FLOW_THREADS=12`` of commit 0a31bc5 rebuilt drt-6v from an empty build folder, from 10:18 to 13:01 (2 hours 43 minutes; the 24 GB swap file was added by hand again, uncommitted). Its global-route report equals grt-6v's (setup -18.2 ps, TNS -57.9 ps at SS, hold -19.4 ps at FF, 287 slew misses, overflow 0), its detailed route gave the same violation counts after each of its seven passes (55,330, 10,521, 8,859, 223, 19, 6 and 0), and its extracted timing equals drt-6v's (``detail_route_timing.txt``: setup -34.5 ps, TNS -110.3 ps at SS, hold -20.4 ps at FF, 1,117 slew misses). The flow repeats at 12 threads, so the ECO runs below start from the drt-6v database.
+
+eco-6y: the ECO stage of eco-6x, run again, stopped at the end of the session
+----------------------------------------------------------------------------
+
+``make final FLOW_THREADS=10`` of commit 0a31bc5 on the rebuilt drt-6v database (the ECO at 10 threads, for less memory in its route), from about 13:13. Its repair and legalizations gave the same report lines as eco-6x, to the count (76 port buffers, 517 stripe members set back with a largest move of 24.4 um, 106 clock leaves split, 1,331 hold chains of 1,337 delay cells, one stripe member outside after each legalization, 67 chain cells stepped down). Pin access took 6 minutes for 691 unique instances. Each pass of the route took 26 to 30 minutes, at up to 47.8 GB with swap in use. From the router's DRT-0199 lines::
+
+    route      pass 0    pass 1    pass 2
+    first      29,781     3,546    stopped at its start, DRT-1231 on three pins
+    retry 1    33,392     7,108    stopped at its start, DRT-1231 on one pin
+    retry 2    stopped in its pin access when the session's time ran out
+
+The pins without an access point lie on flip-flops that the ECO did not touch, two of them the pins on which eco-6w's route had stopped::
+
+    [ERROR DRT-1231] Pin gen_row\[1\].u_row.gen_pe\[7\].u_pe.opr\[1\]_reg/D does not have access point
+    [ERROR DRT-1231] Pin gen_row\[1\].u_row.gen_pe\[6\].u_pe.opr\[15\]_reg/D does not have access point
+    [ERROR DRT-1231] Pin gen_row\[3\].u_row.gen_pe\[7\].u_pe.gen_rf\[9\].value\[7\]_reg/D does not have access point
+    (retry 1) [ERROR DRT-1231] Pin gen_row\[1\].u_row.gen_pe\[7\].u_pe.opr\[9\]_reg/D does not have access point
+
+The retry did what commit af018e6 made it for: it read the pins from the router's log, took the wires off their instances' nets and routed again, without the whole-block fallback of eco-6w. Each retry, though, starts the router's schedule from its first pass, which costs about an hour at this size, and the router stops in the third pass, where its windows shift, on the next such pin. The second retry was stopped in its pin access so that the session's work could land; eco-6y left no ECO database and no timing after the repair.
+
+Why these flip-flops, in PEs 6 and 7 of rows 1 and 3, lose their access points has not been traced; their neighbours, new delay cells or stripe members set back beside them, are the first suspects, since the same pins routed clean in drt-6v. Next steps, not yet made: read the access of every pin in the touched nets' neighbourhood before the route (``pin_access`` on the edited database), and unroute the nets of every instance that has a pin without access in one go, rather than one router stop at a time.

@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w (`SIGNOFF FAIL`: 24 checks passed) also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer, and no recorded figures (`runs/signoff.csv`). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations (`runs/route6.rst`). The fixes are committed and have not been run.
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w (`SIGNOFF FAIL`: 24 checks passed) also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer, and no recorded figures (`runs/signoff.csv`). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations. The fourth (eco-6x, which also splits the loader's long clock leaves) was cut off when its machine was lost, and the fifth (eco-6y, the same commit) made the same repairs, and its route stopped twice at the start of its third pass on untouched flip-flop pins without an access point; each retry costs about an hour, and the second was stopped at the end of the session (`runs/route6.rst`).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing and at sign-off (10 endpoints, row 0 bank write data); the ECO repair reached +2.7 ps before its route, and its route failed (eco-6w) | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO stage to rerun |
-| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing and at sign-off (242 endpoints); in shift mode -74.0 ps at FF and -91.3 ps at SS, on scan inputs | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO stage to rerun |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing and at sign-off (10 endpoints, row 0 bank write data); the ECO repair reached +2.7 ps before its route, and its route failed (eco-6w) | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO route not yet ended (eco-6y) |
+| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing and at sign-off (242 endpoints); in shift mode -74.0 ps at FF and -91.3 ps at SS, on scan inputs | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO route not yet ended (eco-6y) |
 | Fabric clock, asynchronous | 2.5 ns | met at sign-off on the routed database (no `hclk` setup miss in either mode) | signoff-6w, af018e6 | met |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
@@ -70,7 +70,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
 - The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
-- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104). Its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization (eco-6v). The third (eco-6w) also buffered the ports, gave the scan ports their shift budgets and set the stripe members back. It made its repairs as written, but a pin-access stop (DRT-1231) in its route sent it to a fallback that stripped every signal wire and routed the whole block again from its global routes, and that route left 1,022 violations and setup of -921 ps. The retry now reads the pins from the router's log and unroutes only their instances' nets, and a route left with violations stops the stage. Stripe members go back on free sites found row by row, which placed all 517 legally inside their stripes in a trial on drt-6v. These fixes (commit af018e6) have not been run in the stage. The GDS and both whole sign-off runs were therefore made on the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`).
+- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104). Its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization (eco-6v). The third (eco-6w) also buffered the ports, gave the scan ports their shift budgets and set the stripe members back. It made its repairs as written, but a pin-access stop (DRT-1231) in its route sent it to a fallback that stripped every signal wire and routed the whole block again from its global routes, and that route left 1,022 violations and setup of -921 ps. The retry now reads the pins from the router's log and unroutes only their instances' nets, and a route left with violations stops the stage. Stripe members go back on free sites found row by row, which placed all 517 legally inside their stripes in a trial on drt-6v. These fixes ran in eco-6x and eco-6y: every stripe member but one was placed inside its stripe, and neither route reached its end (see above). The GDS and both whole sign-off runs were therefore made on the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`).
 - The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC timed the functional crossings into D pins, which missed hold by up to 311 ps, and 74 ports reach logic with no buffer. The shift SDC now declares hold false from each clock into the other clock's D pins, which are not captured while `scan_en` is high; the lockup latch's path into a scan input keeps its check. The second whole run (signoff-6w) read that SDC. The ECO stage now buffers the ports and repairs the scan inputs' shift hold, which the functional SDC left without a hold relation (12 scan inputs short by up to 91 ps at SS). The port buffers wait on the ECO database.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
