@@ -87,7 +87,9 @@ route: cts
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/detail_route.tcl,$(PEA_BUILD)/10_drt.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
 eco: route
-	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
+	$(call run_stage,eco_boundary,$(PEA_BUILD)/10_drt.odb $(FLOW_DIR)/scripts/boundary_touch.py,\
+	  $(PEA_BUILD)/reports/eco_boundary_nets.txt,env BUILD_DIR=$(PEA_BUILD) openroad -no_init -python -exit $(FLOW_DIR)/scripts/boundary_touch.py)
+	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(PEA_BUILD)/reports/eco_boundary_nets.txt $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/clock_split.tcl \
 	  $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 

@@ -251,6 +251,34 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# Nets whose wire meets a pin on a line of the routing grid without a via (boundary_touch.py, run on 10_drt.odb
+# ahead of this stage) lose their wires too: the router stopped on such pins in the third pass (DRT-1231).
+set boundary_file $report_dir/eco_boundary_nets.txt
+if {![file exists $boundary_file]} {
+  error "$boundary_file is missing: boundary_touch.py did not run"
+}
+set boundary_handle [open $boundary_file]
+set boundary_header [gets $boundary_handle]
+if {![regexp {^# ([0-9]+) nets} $boundary_header -> boundary_expected]} {
+  error "$boundary_file: unparsed header '$boundary_header'"
+}
+set boundary_nets 0
+set boundary_gone 0
+while {[gets $boundary_handle line] >= 0} {
+  incr boundary_nets
+  set net [$block findNet $line]
+  if {$net eq "NULL"} {
+    # a net that the edits removed has no wire left to take off
+    incr boundary_gone
+    continue
+  }
+  dict set touched [$net getName] $net
+}
+close $boundary_handle
+if {$boundary_nets != $boundary_expected} {
+  error "$boundary_file lists $boundary_nets nets, its header says $boundary_expected"
+}
+puts $handle "nets meeting a pin on a routing-grid line without a via: $boundary_nets, of which [expr {$boundary_nets - $boundary_gone}] rerouted and $boundary_gone removed by the edits"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
