@@ -261,3 +261,19 @@ The pins without an access point lie on flip-flops that the ECO did not touch, t
 The retry did what commit af018e6 made it for: it read the pins from the router's log, took the wires off their instances' nets and routed again, without the whole-block fallback of eco-6w. Each retry, though, starts the router's schedule from its first pass, which costs about an hour at this size, and the router stops in the third pass, where its windows shift, on the next such pin. The second retry was stopped in its pin access so that the session's work could land; eco-6y left no ECO database and no timing after the repair.
 
 Why these flip-flops, in PEs 6 and 7 of rows 1 and 3, lose their access points has not been traced; their neighbours, new delay cells or stripe members set back beside them, are the first suspects, since the same pins routed clean in drt-6v. Next steps, not yet made: read the access of every pin in the touched nets' neighbourhood before the route (``pin_access`` on the edited database), and unroute the nets of every instance that has a pin without access in one go, rather than one router stop at a time.
+
+eco-6z: the DRT-1231 stops traced to wires that meet a pin on a grid line
+-------------------------------------------------------------------------
+
+The four pins of eco-6y's stops were read in the drt-6v database (``openroad -python``, the pin shapes of the master against the net's wire, point by point). All four are D pins of SDFHx1 flip-flops, whose D pin has an M2 shape 152 nm long (x 284 to 436 nm in the master) besides its M1 shape. In each, the net's wire comes in on M2 from the west and ends 9 nm inside the M2 shape, and the wire holds a point on the pin exactly on a line of the global-routing grid, with no via there::
+
+    gen_row\[1\].u_row.gen_pe\[6\].u_pe.opr\[15\]_reg/D   pin x 64.976 to 65.128 um   wire point x 64.980 um on M2
+    grid line 114 of the routing grid                     x 64.980 um
+    gen_row\[3\].u_row.gen_pe\[7\].u_pe.gen_rf\[9\].value\[7\]_reg/D   pin x 136.796 to 136.948 um   wire point x 136.800 um
+    grid line 240                                         x 136.800 um
+
+The detailed router works in windows of whole grid cells and shifts them from pass to pass; lines 114 and 240 are both 2 modulo 7, where the windows of its third pass end. A window that holds the wire's end on its edge takes the pin in, and when none of the pin's access points lies inside the window, the router stops with DRT-1231 (the check sits where the router builds a window's pins from their access points). Why drt-6v's own passes did not stop on the same wires has not been traced. The new neighbours of these flip-flops, eco-6y's first suspects, are not needed for the stop: the four wires and the grid lines are in the drt-6v database as it stands.
+
+Over the whole drt-6v database, 111 nets of 165,320 routed nets meet a pin in the pin's own layer, without a via, at a point on a grid line. ``flow/scripts/boundary_touch.py`` lists them ahead of the ECO (``make eco`` runs it on ``10_drt.odb``; 40 seconds), and ``eco.tcl`` takes their wires off with those of the edited nets, so that the router connects them again at access points. The retry by pin name stays for any other such pin.
+
+``make eco FLOW_THREADS=10`` of commit e8e2fa2 on drt-6v, from 16:27. Its repair lines equal eco-6y's to the count. Detailed routing started at about 17:22; from the router's DRT-0199 lines, pass 0 left 30,003 violations and pass 1 3,548, and the third pass, where eco-6w and eco-6y had stopped, ran through in 8 minutes to 2,294, with no DRT-1231.
