@@ -91,7 +91,7 @@ eco: route
 	  $(PEA_BUILD)/reports/eco_boundary_nets.txt,env BUILD_DIR=$(PEA_BUILD) openroad -no_init -python -exit $(FLOW_DIR)/scripts/boundary_touch.py)
 	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(PEA_BUILD)/reports/eco_boundary_nets.txt $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/clock_split.tcl \
-	  $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+	  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 final: eco
 	$(call run_stage,final,$(PEA_BUILD)/11_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/final.tcl,\

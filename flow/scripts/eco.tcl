@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set checkpoint 10_drt.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
+source $script_dir/../route_settings.tcl
 source $script_dir/../eco_settings.tcl
 source $script_dir/fill.tcl
 set block [ord::get_db_block]
@@ -13,11 +14,6 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# The global router follows every edit from here on, so that the nets that change get new guides.
-if {![grt::have_routes]} {
-  error "10_drt.odb holds no global routes"
-}
-global_route -start_incremental
 
 # masters and connections before the edit
 set old_masters {}
@@ -286,8 +282,25 @@ dict for {name net} $touched {
   }
 }
 
-# route the changed nets
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+# Guides for every net from a global route of the whole edited block, as the routing stage made them (under two
+# minutes at full size); the detailed router keeps the wires of the nets that still have them. The incremental
+# global route that this replaced (-start_incremental before the edits, -end_incremental here) took 25 minutes
+# on one thread and sent the loader's rerouted nets round the block: in eco-6z a column-select net of 132 um
+# pin box got guides over x 4 to 171 um and y 0.6 to 202 um and a 731 um wire (157 um in drt-6v), the pair
+# clocks' roots likewise, and setup fell to -1150 ps and hold to -796 ps at SS.
+utl::teeStringBegin
+global_route -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion -verbose \
+  -congestion_iterations $route_congestion_iterations
+set grt_messages [utl::teeStringEnd]
+if {![regexp {Final congestion report:\n.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} \
+    $grt_messages -> grt_horizontal grt_vertical grt_overflow]} {
+  error "no overflow total found in the ECO's global route log"
+}
+puts $handle "global route of the edited block: overflow $grt_overflow"
+if {$grt_overflow > 0} {
+  close $handle
+  error "the ECO's global route overflows by $grt_overflow, see $report_dir/eco_congestion.rpt"
+}
 # The router can stop on pins without access on nets that the edit did not touch (DRT-1231). The nets of
 # those pins' instances then lose their wires too and the route starts again, up to five times. The error
 # that the command returns names only the message's number, so the pins are read from the router's log.
