@@ -277,3 +277,15 @@ The detailed router works in windows of whole grid cells and shifts them from pa
 Over the whole drt-6v database, 111 nets of 165,320 routed nets meet a pin in the pin's own layer, without a via, at a point on a grid line. ``flow/scripts/boundary_touch.py`` lists them ahead of the ECO (``make eco`` runs it on ``10_drt.odb``; 40 seconds), and ``eco.tcl`` takes their wires off with those of the edited nets, so that the router connects them again at access points. The retry by pin name stays for any other such pin.
 
 ``make eco FLOW_THREADS=10`` of commit e8e2fa2 on drt-6v, from 16:27. Its repair lines equal eco-6y's to the count. Detailed routing started at about 17:22; from the router's DRT-0199 lines, pass 0 left 30,003 violations and pass 1 3,548, and the third pass, where eco-6w and eco-6y had stopped, ran through in 8 minutes to 2,294, with no DRT-1231.
+
+The route ended after its 14th pass with no violation (DRT-0199 after each pass: 30,003, 3,548, 2,311, 1,280, 966, 690, 554, 344, 153, 114, 11, 5, 5 and 0), at about 18:55, and the stage wrote ``11_eco.odb``. Its report::
+
+    nets meeting a pin on a routing-grid line without a via: 111, of which 111 rerouted and 0 removed by the edits
+    new cells 1783, resized 76, nets rerouted 5054
+    detailed route violations 0
+    after, ss: setup wns -1150.3 ps, tns -26191.2 ps, hold wns -795.5 ps, tns -67995.7 ps
+    after, ff: setup wns -611.1 ps, tns -9416.9 ps, hold wns -750.4 ps, tns -91245.0 ps
+    max slew violations 883, max capacitance 11
+    worst clock-pin slew at SS or FF 88.9 ps, at u_loader.transpose[937]_reg/CLK
+
+The timing is far worse than drt-6v's (-34.5 ps), and it has the shape of eco-6w's: the worst setup path runs from ``u_loader.select_line[7]_reg`` through ``u_loader.select_line[7]_reg_QN_BUFx2_ASAP7_75t_R_A_1``, a BUFx2 driving 115.6 fF at a 659 ps slew, and the OAI22 behind it takes 1.53 ns. The worst hold path at FF (-750.4 ps) has 801 ps in one leaf buffer of a loader pair clock. A comparison of the two databases by ``openroad -python`` (wire length of each net, and its guides) found the cause in the ECO's global route. The column-select net, with the same eleven pins at the same places, had 157 um of wire in drt-6v and 731 um in eco-6z; its guides spanned x 4.6 to 12.5 um and y 39.9 to 170.4 um in drt-6v, and x 4.0 to 171.0 um and y 0.6 to 201.8 um after the ECO's ``global_route -end_incremental``. Of the 5,544 nets whose wire length changed, 52 more than doubled and grew by over 50 um, all of them loader nets (column and line selects, read-word terms, and the roots of the pair clocks, one from 130 to 605 um). The incremental global route had also taken 25 minutes on one thread and taken the double-spacing rule off four clock nets to relieve congestion (GRT-0273), where the routing stage's own global route of the whole block takes under two minutes without overflow. The ECO stage now routes the edited block globally from scratch with the routing stage's settings (commit dca1bd7), and the detailed router keeps the wires of the nets that still have them. eco-6z's database is not used.
