@@ -37,6 +37,7 @@ eco-6w     6        ECO, routed again   -921.0     -43,033      -44.1   \-      
 eco-6x     6        ECO, cut off        \-         \-           \-      \-        \-     19,271 (synth)
 eco-6y     6        ECO, stopped        \-         \-           \-      \-        7,108  19,271 (synth)
 eco-6z     6        ECO, routed         -1,150.3   -26,191      -750.4  \-        0      19,271 (synth)
+eco-6z2    6        ECO, routed         +3.0       0            -48.3   0         0      19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -70,3 +71,5 @@ The first whole sign-off run, signoff-6v, was made on drt-6v through the final s
 signoff-6w, the second whole sign-off run, was made on the same database with the fixed shift SDC, and is recorded in ``signoff6.rst`` with its IR maps in ``signoff6w/``.
 
 eco-6z is the ECO of commit e8e2fa2 on drt-6v: the 111 nets that meet a pin on a routing-grid line without a via were rerouted with the edited ones, and the route ran through all its passes to no violation (14 passes). Its timing figures are from the extracted database (hold at FF): the ECO's incremental global route had sent the loader's rerouted nets round the block, so setup and hold fell far below drt-6v's, and its database is not used (``route6.rst``).
+
+eco-6z2 is the ECO of commit dca1bd7: the nets without a wire are routed globally against the wires of the others (overflow 0), and the route ran to no violation in seven passes. Setup meets at SS and FF; hold misses by 48.3 ps at FF (extracted), in the loader's transpose buffer behind the split clock leaves, and 233 nets exceed the slew limit (``route6.rst``). It is the first ECO database, and the final stage and a whole sign-off run were made on it.

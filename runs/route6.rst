@@ -289,3 +289,21 @@ The route ended after its 14th pass with no violation (DRT-0199 after each pass:
     worst clock-pin slew at SS or FF 88.9 ps, at u_loader.transpose[937]_reg/CLK
 
 The timing is far worse than drt-6v's (-34.5 ps), and it has the shape of eco-6w's: the worst setup path runs from ``u_loader.select_line[7]_reg`` through ``u_loader.select_line[7]_reg_QN_BUFx2_ASAP7_75t_R_A_1``, a BUFx2 driving 115.6 fF at a 659 ps slew, and the OAI22 behind it takes 1.53 ns. The worst hold path at FF (-750.4 ps) has 801 ps in one leaf buffer of a loader pair clock. A comparison of the two databases by ``openroad -python`` (wire length of each net, and its guides) found the cause in the ECO's global route. The column-select net, with the same eleven pins at the same places, had 157 um of wire in drt-6v and 731 um in eco-6z; its guides spanned x 4.6 to 12.5 um and y 39.9 to 170.4 um in drt-6v, and x 4.0 to 171.0 um and y 0.6 to 201.8 um after the ECO's ``global_route -end_incremental``. Of the 5,544 nets whose wire length changed, 52 more than doubled and grew by over 50 um, all of them loader nets (column and line selects, read-word terms, and the roots of the pair clocks, one from 130 to 605 um). The incremental global route had also taken 25 minutes on one thread and taken the double-spacing rule off four clock nets to relieve congestion (GRT-0273), where the routing stage's own global route of the whole block takes under two minutes without overflow. The ECO stage now routes the edited block globally from scratch with the routing stage's settings (commit dca1bd7), and the detailed router keeps the wires of the nets that still have them. eco-6z's database is not used.
+
+eco-6z2: the ECO with a global route of the unrouted nets only
+--------------------------------------------------------------
+
+``make eco FLOW_THREADS=10`` of commit dca1bd7 on drt-6v, from about 19:37. The repairs and legalizations repeat eco-6z's. In place of the incremental global route, ``global_route`` runs on the edited block with the routing stage's settings (layer adjustments, 15 passes against overflow). With the untouched nets' wires in the database it routed only the 5,054 nets without a wire and took the wires of the others as blockages: 35 seconds, three passes against overflow, overflow 0 and 107,226 um of global routes (``GRT-0014 Routed nets: 5054``). The stage's comment first said that every net got new guides, which is not what the log shows, and was corrected after the run (a comment only). Detailed routing then took 1 hour 5 minutes at up to 47.8 GB, with 18,918, 1,145, 576, 26, 1, 1 and 0 violations after its seven passes. The stage's report::
+
+    nets meeting a pin on a routing-grid line without a via: 111, of which 111 rerouted and 0 removed by the edits
+    global route of the edited block: overflow 0
+    new cells 1783, resized 76, nets rerouted 5054
+    detailed route violations 0
+    after, ss: setup wns 3.0 ps, tns 0.0 ps, hold wns -30.1 ps, tns -294.8 ps
+    after, ff: setup wns 270.8 ps, tns 0.0 ps, hold wns -48.3 ps, tns -6279.0 ps
+    max slew violations 233, max capacitance 0
+    worst clock-pin slew at SS or FF 68.8 ps, at u_sequencer.issue[16]_reg/CLK
+
+Against drt-6v's wires, 3,568 nets changed length, and 8 more than doubled and grew by over 50 um, where eco-6z had 52. The column-select and read-word nets no longer lead the list; the largest growths are new nets near their pin boxes, and the longest pair-clock root grew from 93 to 243 um over a pin box of 149 um, since the split gave it a fifth load. Setup meets at both corners and slew misses fell from 1,117 to 233.
+
+Hold is worse than drt-6v's (-20.4 ps at FF): -48.3 ps at FF and -30.1 ps at SS, all of the worst ten in the loader's transpose buffer. The worst path at FF captures at ``u_loader.transpose[941]_reg``, which the clock-leaf split moved to ``clkbuf_split_96``: that buffer takes 94.1 ps at FF, where the launching flip-flop's leaf took 16.3 ps. The hold repair of the stage ran after the split, on placement estimates for the split's new nets, and those estimates read the new leaves far faster than their routed wires. The split mended the clock-pin slew of the loader (the worst clock pin is now in the sequencer, 68.8 ps at SS or FF), and left the skew that its far halves add for a later fix: a hold repair on the routed parasitics of the split leaves, or the split made before the last hold round with a margin for it. This database went to the final stage and to the sign-off run signoff-6z2 (``signoff6.rst``).

@@ -282,8 +282,8 @@ dict for {name net} $touched {
   }
 }
 
-# Guides for every net from a global route of the whole edited block, as the routing stage made them (under two
-# minutes at full size); the detailed router keeps the wires of the nets that still have them. The incremental
+# A global route, with the routing stage's settings, of the nets that have no wire: the nets with wires stand
+# in it as blockages, and the detailed router keeps those wires (eco-6z2: 5,054 nets, 35 seconds). The incremental
 # global route that this replaced (-start_incremental before the edits, -end_incremental here) took 25 minutes
 # on one thread and sent the loader's rerouted nets round the block: in eco-6z a column-select net of 132 um
 # pin box got guides over x 4 to 171 um and y 0.6 to 202 um and a 731 um wire (157 um in drt-6v), the pair
