@@ -116,3 +116,42 @@ What the command found on this database, besides the misses of signoff-6v that s
 - The timing audits of ``shift`` and ``func`` at SS took 23 and about 25 minutes on one thread each (06:52 to 07:15, 07:15 to about 07:40).
 
 ``make signoff``'s steps ended at about 08:05 with ``8 passed, 1 failed``: every side step passed, and the one failure is the command's own ``SIGNOFF FAIL``.
+
+signoff-6z2: the first whole run on the ECO database
+----------------------------------------------------
+
+``make signoff FLOW_THREADS=12 SIGNOFF_JOBS=12 SIGNOFF_RECORD=1`` of commit dca1bd7, started at 20:54 right after eco-6z2 (``route6.rst``): every stage up to the ECO was up to date by its stamp, the final stage wrote ``final.odb``, the netlist and the GDS from ``11_eco.odb``, and ``scripts/signoff.sh`` ran the command whole with ``--record`` and the project's own steps beside it. The pictures in ``eco6z2/`` come from that GDS (``make gds-picture``). The command's lines as far as the run had come when this record was written (times from the run's start)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 47 s
+    PASS  design       14 of 14 items passed, 81 s
+    PASS  structure    7 of 7 items passed, 101 s
+    OPEN  rtl          0 of 1 items passed, 133 s
+    PASS  bench        13 of 13 items passed, 150 s
+    PASS  coverage     4 of 4 items passed, 212 s
+    PASS  equiv        6 of 6 items passed, 263 s
+    PASS  mutants      2 of 2 items passed, 310 s
+    PASS  crossings    6 of 6 items passed, 345 s
+    PASS  lvs          7 of 7 items passed, 738 s
+    PASS  gatesim      18 of 18 items passed, 837 s
+    PASS  drc          3 of 3 items passed, 1021 s
+    PASS  power        4 of 4 items passed, 1770 s
+    PASS  grid         7 of 7 items passed, 2312 s
+    FAIL  electrical   7 of 14 items passed, 3537 s
+    PASS  parasitics   3 of 3 items passed, 3542 s
+    FAIL  slack        42 of 49 items passed, 3549 s
+    OPEN  placement    3 of 4 items passed, 3549 s
+    PASS  corners      11 of 11 items passed, 3550 s
+    PASS  ir           2 of 2 items passed, 3629 s
+
+Against signoff-6w on the routed database ahead of the ECO:
+
+- Setup now meets in both modes at every corner, and no port meets logic without a buffer. The command failed both pending rows, since nothing failed under them any more, and the rows were taken out.
+- Hold misses by 48.3 ps at FF (548 endpoints), 36.2 ps at TT and 30.1 ps at SS in ``func``, and by the same worst figures in ``shift``, all in the loader's transpose buffer, behind the ECO's split clock leaves (eco-6z2 in ``route6.rst``). The scan inputs' shift misses of signoff-6w (-91.3 ps at SS) are gone.
+- Slew: 232 pins over the limit at SS (1,092 before), the worst 1.36 ns at an AO22 input in row 0, PE 5.
+- Placement: one cell outside its stripe (517 before), ``u_loader.select_column[7]_reg_QN_BUFx2_ASAP7_75t_L_A_Y_BUFx2_ASAP7_75t_R_A``.
+- The rtl check, tried again in the whole run, stopped as before (the ``tool:`` row in ``signoff/pending``).
+- The project's steps: the scan shift simulation flushed all 16 chains with no mismatch (``SCAN PASS``, 24,267 of 24,267 flip-flops), and its fault run caught the moved input; the four-state simulation passed. The targets script measured core skew 141.6 ps at SS and 108.6 ps at FF, insertion up to 565.0 ps at SS, SLVT 17.93%, core utilization 63.46%, stripes 66.46% to 68.01%, chains within 0.07%, 84.47% of the core flip-flops behind a gate, and no misplaced pin. The split leaves raised the skew from 119.2 ps.
+- IR at SS (its own run, 92.9 mW): worst drop VDD 11.4 mV (1.81% of 0.63 V) and VSS 11.3 mV (1.79%); at FF (110.5 mW): VDD 11.6 mV (1.51% of 0.77 V) and VSS 13.0 mV (1.69%), all under the 2.4% limit at this load.
+
+The rest of the command's checks (clocks, SDC, constraints, exceptions and the record), the summary line, the IR maps of its TT run and the ``runs/signoff.csv`` row had not come when this record was written.

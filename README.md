@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation (drt-6v) and streamed to GDS, and whole sign-off runs in both modes have been made on that database through the final stage (signoff-6v, and signoff-6w with the fixed shift SDC; `runs/signoff6.rst`). They pass DRC, gate-level simulation, equivalence, the bench, coverage, mutants, the grid, routing, SDC, exceptions, power, and static IR drop under the power-virus load at TT, SS and FF (at most 1.81%; LVS passed in signoff-6v). signoff-6w (`SIGNOFF FAIL`: 24 checks passed) also found 22 clock pins over the 60 ps clock-slew limit at TT, in the loader's transpose buffer, and no recorded figures (`runs/signoff.csv`). The routed database still misses setup by 34.5 ps at SS, hold by 20.4 ps at FF, the slew limit on about 1,100 pins, and a buffer at 74 ports. The ECO stage that is to repair them has not yet produced a database. Its third try (eco-6w) made its repairs as written, and then a pin-access stop sent its route to a fallback that rerouted the whole block and left 1,022 violations. The fourth (eco-6x, which also splits the loader's long clock leaves) was cut off when its machine was lost, and the fifth (eco-6y, the same commit) made the same repairs, and its route stopped twice at the start of its third pass on untouched flip-flop pins without an access point; each retry costs about an hour, and the second was stopped at the end of the session (`runs/route6.rst`).
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation, and the scripted ECO stage has produced its first database (eco-6z2, `runs/route6.rst`): setup meets at SS and FF, every port has its buffer, slew misses fell from 1,117 to 233, and the route ended clean. A whole sign-off run in both modes was made on it through the final stage (signoff-6z2, `runs/signoff6.rst`). As far as it had come when this was written, it passes DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, crossings, the grid, power and static IR drop under the power-virus load (at most 1.81% at SS and 1.69% at FF), and setup in both modes. It misses hold by 48.3 ps at FF in the loader's transpose buffer, behind the clock leaves that the ECO splits, and the slew limit on 232 pins. One cell lies outside its stripe, the rtl check stops in the tool, and its remaining checks and the `runs/signoff.csv` row had not come in. Clock skew (141.6 ps at SS), insertion (565 ps) and stripe utilization stay missed. Earlier whole runs on the routed database ahead of the ECO are signoff-6v and signoff-6w.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -18.2 ps with parasitics from the global routes; -34.5 ps extracted after detailed routing and at sign-off (10 endpoints, row 0 bank write data); the ECO repair reached +2.7 ps before its route, and its route failed (eco-6w) | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO route not yet ended (eco-6y) |
-| Hold at FF | 0 ps | -19.4 ps with parasitics from the global routes; -20.4 ps extracted after detailed routing and at sign-off (242 endpoints); in shift mode -74.0 ps at FF and -91.3 ps at SS, on scan inputs | grt-6v, drt-6v, signoff-6w; b46355e, af018e6 | open: ECO route not yet ended (eco-6y) |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +3.0 ps at SS extracted after the ECO, and met at sign-off in both modes; -34.5 ps on the routed database ahead of the ECO | drt-6v, eco-6z2, signoff-6z2; dca1bd7 | met |
+| Hold at FF | 0 ps | -48.3 ps at FF (548 endpoints), -30.1 ps at SS, in both modes, after the ECO, in the loader's transpose buffer behind the split clock leaves; -20.4 ps on the routed database ahead of the ECO | eco-6z2, signoff-6z2; dca1bd7 | missed |
 | Fabric clock, asynchronous | 2.5 ns | met at sign-off on the routed database (no `hclk` setup miss in either mode) | signoff-6w, af018e6 | met |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
@@ -21,14 +21,14 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off; the shift SDC no longer checks hold from one clock into the other's D pins | signoff-6w, af018e6 | constrained |
 | Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the routed database (`make scan-shift`, 16 of 16 chains, 24,267 flip-flops, no mismatch; the moved-input fault is caught) | dpl-6s; signoff-6w, af018e6 | met |
 | Clock gating throughout | every enabled group | 1,883 clock gates; 84.5% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | cts-6s, 9ce54e2 | met |
-| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 125.1 ps at SS, 90.0 ps at FF with the stores standing; 119.2 ps at SS, 93.4 ps at FF on the routed database | cts-6s, 9ce54e2; cts-6u, 91cabb8; signoff-6w, af018e6 | missed |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps (261.3 to 334.0 ps at FF) on the previous floorplan; 450.3 to 575.4 ps with the stores standing; 422.8 to 542.0 ps (264.3 to 357.7 ps at FF) on the routed database | cts-6s, 9ce54e2; cts-6u, 91cabb8; signoff-6w, af018e6 | missed |
+| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 119.2 ps at SS, 93.4 ps at FF on the routed database; 141.6 ps at SS, 108.6 ps at FF after the ECO, whose clock-leaf split adds to it | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7 | missed |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps on the previous floorplan; 422.8 to 542.0 ps on the routed database; 423.4 to 565.0 ps after the ECO | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7 | missed |
 | SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree, 18.1% on the routed database | dpl-6s, cts-6s, 9ce54e2; signoff-6w, af018e6 | met |
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
-| Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement; 63.2% on the routed database, and 66.3% to 67.8% in the stripes against their band of 49% to 61% | dpl-6s, 9ce54e2; signoff-6w, af018e6 | met at the start; stripes missed |
+| Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement; 63.5% after the ECO, and 66.5% to 68.0% in the stripes against their band of 49% to 61% | dpl-6s, 9ce54e2; signoff-6z2, dca1bd7 | met at the start; stripes missed |
 | Edges | pixels west; results, AHB, clocks south | checked by scripts/check_floorplan.tcl and scripts/targets.sh | dpl-6s, 9ce54e2 | met |
 | Layers | M1-M7 signal, M8-M9 power | routed on M2-M7 without a DRC violation (router and sign-off drc), power grid to M9 | drt-6v, signoff-6v; b46355e | met |
-| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.81% VDD and 1.73% VSS at SS (92.7 mW), 1.49% and 1.65% at FF (110.1 mW), 1.57% and 1.59% at TT (96.7 mW); maps in `runs/signoff6w/` | signoff-6w, af018e6 | met |
+| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load after the ECO: 1.81% VDD and 1.79% VSS at SS (92.9 mW), 1.51% and 1.69% at FF (110.5 mW); at TT 1.57% and 1.59% (96.7 mW) on the routed database, maps in `runs/signoff6w/` | signoff-6z2, dca1bd7; signoff-6w, af018e6 | met |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | sign-off bench, 9ce54e2 | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | sign-off bench, 6908738 | met |
 | Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | sign-off bench and rows8, 6908738 | met |
@@ -70,7 +70,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
 - The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
-- The ECO stage has not yet produced a database. Its first try stopped in the drive repair (EST-0104). Its second routed 1,857 new and changed cells clean and then stopped at the fill step on 17 cells that the setup give-back had widened in place after legalization (eco-6v). The third (eco-6w) also buffered the ports, gave the scan ports their shift budgets and set the stripe members back. It made its repairs as written, but a pin-access stop (DRT-1231) in its route sent it to a fallback that stripped every signal wire and routed the whole block again from its global routes, and that route left 1,022 violations and setup of -921 ps. The retry now reads the pins from the router's log and unroutes only their instances' nets, and a route left with violations stops the stage. Stripe members go back on free sites found row by row, which placed all 517 legally inside their stripes in a trial on drt-6v. These fixes ran in eco-6x and eco-6y: every stripe member but one was placed inside its stripe, and neither route reached its end (see above). The GDS and both whole sign-off runs were therefore made on the routed database ahead of the ECO (`FINAL_CHECKPOINT=10_drt.odb`).
+- The ECO stage produced its first database in eco-6z2 (`runs/route6.rst`). Before it, its tries stopped in the drive repair (EST-0104), at the fill step on 17 overlapping cells (eco-6v), in a whole-block reroute after a pin-access stop (eco-6w), with the machine lost (eco-6x), and on DRT-1231 at the start of the route's third pass (eco-6y). That stop came from wires that meet an SDFHx1 D pin's M2 shape, without a via, exactly on a line of the routing grid where the third pass's windows end: the ECO now reroutes those 111 nets (`flow/scripts/boundary_touch.py`). The next try (eco-6z) routed clean, but its incremental global route sent the loader's rerouted nets round the block (a 157 um net routed to 731 um, setup -1150 ps). The ECO now routes the nets without a wire globally against the others' wires, in 35 seconds. Open in the ECO: its hold round reads the split clock leaves on placement estimates, and the routed leaves are slower (94 ps in one split leaf buffer at FF), which leaves hold misses of up to 48.3 ps in the transpose buffer; 232 slew misses; one stripe member left outside its stripe after legalization.
 - The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC timed the functional crossings into D pins, which missed hold by up to 311 ps, and 74 ports reach logic with no buffer. The shift SDC now declares hold false from each clock into the other clock's D pins, which are not captured while `scan_en` is high; the lockup latch's path into a scan input keeps its check. The second whole run (signoff-6w) read that SDC. The ECO stage now buffers the ports and repairs the scan inputs' shift hold, which the functional SDC left without a hold relation (12 scan inputs short by up to 91 ps at SS). The port buffers wait on the ECO database.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
