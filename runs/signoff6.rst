@@ -154,4 +154,21 @@ Against signoff-6w on the routed database ahead of the ECO:
 - The project's steps: the scan shift simulation flushed all 16 chains with no mismatch (``SCAN PASS``, 24,267 of 24,267 flip-flops), and its fault run caught the moved input; the four-state simulation passed. The targets script measured core skew 141.6 ps at SS and 108.6 ps at FF, insertion up to 565.0 ps at SS, SLVT 17.93%, core utilization 63.46%, stripes 66.46% to 68.01%, chains within 0.07%, 84.47% of the core flip-flops behind a gate, and no misplaced pin. The split leaves raised the skew from 119.2 ps.
 - IR at SS (its own run, 92.9 mW): worst drop VDD 11.4 mV (1.81% of 0.63 V) and VSS 11.3 mV (1.79%); at FF (110.5 mW): VDD 11.6 mV (1.51% of 0.77 V) and VSS 13.0 mV (1.69%), all under the 2.4% limit at this load.
 
-The rest of the command's checks (clocks, SDC, constraints, exceptions and the record), the summary line, the IR maps of its TT run and the ``runs/signoff.csv`` row had not come when this record was written.
+The run ended at 23:07, and the command's remaining lines were::
+
+    PASS  exceptions   3 of 3 items passed, 6680 s
+    OPEN  clocks       14 of 16 items passed, 6680 s
+    PASS  sdc          21 of 21 items passed, 6681 s
+    PASS  constrained  19 of 19 items passed, 6681 s
+    PASS  macros       15 of 15 items passed, 6925 s
+    PASS  routing      6 of 6 items passed, 7209 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 619 s
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL pea (not signed off): 24 passed; failed: slack, electrical, record; open: rtl, placement, clocks; not applicable: frozen, antenna, rebuilt, levels
+
+- ``clocks``: one clock pin of 24,270 is over the 60 ps limit at TT, ``u_loader.transpose[852]_reg/CLK`` at 60.8 ps, in both modes. signoff-6w had 22 over, the worst at 83.1 ps; the ECO's split of the loader's long leaves brought it down to this.
+- ``record``: the run wrote its 17 figures to ``runs/signoff.csv`` (committed with this record, setup slack +2.955 ps, hold slack -48.28 ps, 97.1 mW), and failed the pending row that said no row existed, which was then taken out.
+- IR maps of the command's own TT run (``make ir-maps``): worst drop VDD 10.9 mV (1.56%) and VSS 11.6 mV (1.65%), in ``eco6z2/ir_tt_VDD.png`` and ``eco6z2/ir_tt_VSS.png``.
+- Of ``scripts/signoff.sh``'s nine steps, eight passed; the command, which fails, is the ninth. The command took 2 hours 13 minutes, most of it in the timing audits of the two modes.
