@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation, and the scripted ECO stage has produced its first database (eco-6z2, `runs/route6.rst`): setup meets at SS and FF, every port has its buffer, slew misses fell from 1,117 to 233, and the route ended clean. A whole sign-off run in both modes was made on it through the final stage (signoff-6z2, `runs/signoff6.rst`). As far as it had come when this was written, it passes DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, crossings, the grid, power and static IR drop under the power-virus load (at most 1.81% at SS and 1.69% at FF), and setup in both modes. It misses hold by 48.3 ps at FF in the loader's transpose buffer, behind the clock leaves that the ECO splits, and the slew limit on 232 pins. One cell lies outside its stripe, the rtl check stops in the tool, and its remaining checks and the `runs/signoff.csv` row had not come in. Clock skew (141.6 ps at SS), insertion (565 ps) and stripe utilization stay missed. Earlier whole runs on the routed database ahead of the ECO are signoff-6v and signoff-6w.
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation, and the scripted ECO stage has produced its first database (eco-6z2, `runs/route6.rst`): setup meets at SS and FF, every port has its buffer, slew misses fell from 1,117 to 233, and the route ended clean. A whole sign-off run in both modes was made on it through the final stage (signoff-6z2, `runs/signoff6.rst`). It ended `SIGNOFF FAIL` with 24 checks passed. It passes DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, crossings, the grid, power and static IR drop under the power-virus load (at most 1.81% at SS and 1.69% at FF), and setup in both modes. It misses hold by 48.3 ps at FF in the loader's transpose buffer, behind the clock leaves that the ECO splits, and the slew limit on 232 pins. One cell lies outside its stripe, one clock pin is at 60.8 ps against the 60 ps clock-slew limit, and the rtl check stops in the tool. Its figures are recorded in `runs/signoff.csv`. Clock skew (141.6 ps at SS), insertion (565 ps) and stripe utilization stay missed. Earlier whole runs on the routed database ahead of the ECO are signoff-6v and signoff-6w.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
