@@ -72,7 +72,7 @@ place: scan-stitch
 
 cts: place
 	$(call run_stage,cts,$(PEA_BUILD)/7_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/regions.tcl \
-	  $(FLOW_DIR)/scripts/cts.tcl,$(PEA_BUILD)/8_cts_tree.odb,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
+	  $(FLOW_DIR)/scripts/clock_split.tcl $(FLOW_DIR)/scripts/cts.tcl,$(PEA_BUILD)/8_cts_tree.odb,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 	$(call run_stage,cts_repair,$(PEA_BUILD)/8_cts_tree.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,$(PEA_BUILD)/8_cts.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl)
@@ -92,9 +92,14 @@ eco: route
 	$(call run_stage,eco,$(PEA_BUILD)/10_drt.odb $(PEA_BUILD)/10_drt.spef $(PEA_BUILD)/reports/eco_boundary_nets.txt $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
 	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/clock_split.tcl \
 	  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/11_eco.odb,$(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
+	$(call run_stage,eco2_boundary,$(PEA_BUILD)/11_eco.odb $(FLOW_DIR)/scripts/boundary_touch.py,\
+	  $(PEA_BUILD)/reports/eco2_boundary_nets.txt,env BUILD_DIR=$(PEA_BUILD) ECO_ROUND=2 openroad -no_init -python -exit $(FLOW_DIR)/scripts/boundary_touch.py)
+	$(call run_stage,eco2,$(PEA_BUILD)/11_eco.odb $(PEA_BUILD)/11_eco.spef $(PEA_BUILD)/reports/eco2_boundary_nets.txt $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/eco.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/clock_split.tcl \
+	  $(FLOW_DIR)/route_settings.tcl $(FLOW_DIR)/eco_settings.tcl,$(PEA_BUILD)/12_eco.odb,env ECO_ROUND=2 $(OPENROAD) $(FLOW_DIR)/scripts/eco.tcl)
 
 final: eco
-	$(call run_stage,final,$(PEA_BUILD)/11_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/final.tcl,\
+	$(call run_stage,final,$(PEA_BUILD)/12_eco.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/final.tcl,\
 	  $(PEA_BUILD)/final.gds,env PYTHON_EXE=$${PYTHON_EXE:-$(PYTHON)} $(OPENROAD) $(FLOW_DIR)/scripts/final.tcl)
 
 # CHECK_ODB selects another database, for example a deliberately broken copy

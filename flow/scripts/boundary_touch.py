@@ -1,7 +1,8 @@
 # Nets whose routed wire meets a pin in the pin's own layer, without a via, at a point that lies on a line of
 # the global-routing grid. Run by the ECO stage on the routed database, before the ECO edits:
 #   BUILD_DIR=build/pea openroad -no_init -python -exit flow/scripts/boundary_touch.py
-# It writes $BUILD_DIR/reports/eco_boundary_nets.txt, one net name per line after a header line.
+# It writes $BUILD_DIR/reports/eco_boundary_nets.txt, one net name per line after a header line. With
+# ECO_ROUND=2 it reads the first round's database, 11_eco.odb, and writes eco2_boundary_nets.txt.
 #
 # Why: the detailed router works in boxes of whole global-routing cells and shifts the boxes from pass to pass.
 # A box that holds such a wire end on its edge takes the pin in, and when none of the pin's access points lies
@@ -17,7 +18,11 @@ import odb
 build = os.environ.get("BUILD_DIR")
 if not build:
     sys.exit("boundary_touch.py: BUILD_DIR is not set")
-source = os.path.join(build, "10_drt.odb")
+eco_round = os.environ.get("ECO_ROUND", "1")
+if eco_round not in ("1", "2"):
+    sys.exit(f"boundary_touch.py: ECO_ROUND is {eco_round}, not 1 or 2")
+source = os.path.join(build, {"1": "10_drt.odb", "2": "11_eco.odb"}[eco_round])
+report = {"1": "eco_boundary_nets.txt", "2": "eco2_boundary_nets.txt"}[eco_round]
 if not os.path.exists(source):
     sys.exit(f"boundary_touch.py: {source} is missing")
 db = odb.dbDatabase.create()
@@ -99,7 +104,7 @@ if wires == 0:
     sys.exit("boundary_touch.py: no routed net in the database")
 
 os.makedirs(os.path.join(build, "reports"), exist_ok=True)
-with open(os.path.join(build, "reports", "eco_boundary_nets.txt"), "w") as out:
+with open(os.path.join(build, "reports", report), "w") as out:
     out.write(f"# {len(flagged)} nets of {wires} routed nets meet a pin without a via on a grid line\n")
     for name in sorted(flagged):
         out.write(name + "\n")

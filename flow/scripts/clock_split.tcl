@@ -9,7 +9,8 @@
 # net and set at its half's median, so that the clock passes the same number of buffers to every flip-flop.
 #
 # A leaf is split when its worst clock-pin slew, over the loaded corners, is above slew_limit_ps and its
-# sinks span more than span_limit_um along the longer side. Returns the names of the new buffers;
+# sinks span more than span_limit_um along the longer side; with a negative slew_limit_ps, every leaf over
+# the span is split and no slew is read (the tree stage, before timing is worth reading). Returns the names of the new buffers;
 # ::clock_split_report lists one line a split leaf (net, sinks, span, worst slew before).
 set ::clock_split_report {}
 proc split_clock_leaves {slew_limit_ps span_limit_um} {
@@ -55,6 +56,11 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {max($dx, $dy) / double($dbu)}]
     if {$span <= $span_limit_um} {
+      continue
+    }
+    if {$slew_limit_ps < 0} {
+      # every leaf over the span, without a timing query
+      lappend candidates [list $net $driver $sinks $xs $ys [expr {$dy >= $dx}] $span -1.0]
       continue
     }
     set worst 0.0
@@ -123,8 +129,9 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
     lappend new_buffers $name
-    lappend ::clock_split_report [format "%s: %d sinks over %.1f um, worst clock-pin slew %.1f ps; %d moved to %s" \
-      [string map {\\ {}} [$net getName]] [llength $sinks] $span $worst [llength $far] $name]
+    set slew_text [expr {$worst < 0 ? "not read" : [format "%.1f ps" $worst]}]
+    lappend ::clock_split_report [format "%s: %d sinks over %.1f um, worst clock-pin slew %s; %d moved to %s" \
+      [string map {\\ {}} [$net getName]] [llength $sinks] $span $slew_text [llength $far] $name]
   }
   return $new_buffers
 }

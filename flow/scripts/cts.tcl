@@ -84,14 +84,31 @@ foreach entry $macro_clock_pins {
 }
 close $handle
 
+# propagated clocks; the SDC is read again so that the port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $script_dir/../sdc/pea_func.sdc
+estimate_parasitics -placement
+
+# Clock leaves whose flip-flops span more than 60 um get a second leaf buffer (clock_split.tcl), here
+# rather than in the ECO, so that the hold repairs of this stage, of global routing and of the ECO see
+# the split leaves as built and, in the ECO, as routed. In eco-6z2 the split was made on the routed
+# database, its new nets were timed on placement estimates there, and hold at FF read -48.3 ps after
+# extraction behind the split leaves. Every leaf over the span is split, whatever its estimated slew (the
+# 110 transpose-pair leaves of the loader, about 80 um tall in its narrow stripe; 106 of them were over
+# 40 ps at SS when routed).
+source $script_dir/clock_split.tcl
+set split_buffers [split_clock_leaves -1 60]
+set handle [open $report_dir/cts_clock_split.txt w]
+puts $handle "clock leaves split (sinks over 60 um): [llength $split_buffers]"
+foreach line $::clock_split_report {
+  puts $handle "  $line"
+}
+close $handle
+
 # legalize the tree
 set saved_regions [lift_regions]
 detailed_placement
 restore_regions $saved_regions
-
-# propagated clocks; the SDC is read again so that the port budgets follow the tree
-set ::clock_tree_built 1
-read_sdc $script_dir/../sdc/pea_func.sdc
 estimate_parasitics -placement
 set handle [open $report_dir/cts_timing.txt w]
 puts $handle "after tree: setup wns [format %.1f [sta::worst_slack -max -corner ss]] ps, tns [format %.1f [sta::total_negative_slack -max -corner ss]] ps, hold wns ff [format %.1f [sta::worst_slack -min -corner ff]] ps, ss [format %.1f [sta::worst_slack -min -corner ss]] ps"

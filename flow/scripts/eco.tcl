@@ -1,5 +1,14 @@
 set ::clock_tree_built 1
-set checkpoint 10_drt.odb
+# Round 1 edits the routed database; round 2 (ECO_ROUND=2) edits round 1's, with round 1's extracted
+# parasitics for every net that it keeps, and ends at once with a copy where nothing is left to mend.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+  error "ECO_ROUND is $eco_round, not 1 or 2"
+}
+set eco_in [dict get {1 10_drt 2 11_eco} $eco_round]
+set eco_out [dict get {1 11_eco 2 12_eco} $eco_round]
+set eco_tag [dict get {1 eco 2 eco2} $eco_round]
+set checkpoint $eco_in.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
 source $script_dir/../route_settings.tcl
@@ -121,7 +130,7 @@ source $script_dir/stripe_return.tcl
 set moved_cells [dict merge [return_stripe_members 40] [return_stripe_members 400]]
 estimate_parasitics -placement
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/10_drt.spef
+  read_spef -corner $corner $out_dir/$eco_in.spef
 }
 
 # scan_en is left free as in the earlier repairs, so that shift hold counts too
@@ -146,7 +155,7 @@ proc violations {} {
 set before [violations]
 lassign $before setup_slack hold_slack slew_count capacitance_count
 
-set handle [open $report_dir/eco.txt w]
+set handle [open $report_dir/$eco_tag.txt w]
 puts $handle [format "before: setup wns %.1f ps, hold wns %.1f ps, slew %d, capacitance %d" {*}$before]
 puts $handle "port buffers [llength $port_buffers]: $port_buffers"
 puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
@@ -166,14 +175,15 @@ foreach line $::clock_split_report {
 if {[llength $split_buffers] > 0} {
   estimate_parasitics -placement
   foreach corner {ss ff} {
-    read_spef -corner $corner $out_dir/10_drt.spef
+    read_spef -corner $corner $out_dir/$eco_in.spef
   }
 }
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
     && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0} {
-  puts $handle "nothing violated, 11_eco.odb is a copy of 10_drt.odb"
+  puts $handle "nothing violated, $eco_out.odb is a copy of $eco_in.odb"
   close $handle
-  file copy -force $out_dir/10_drt.odb $out_dir/11_eco.odb
+  file copy -force $out_dir/$eco_in.odb $out_dir/$eco_out.odb
+  file copy -force $out_dir/$eco_in.spef $out_dir/$eco_out.spef
   exit
 }
 
@@ -216,6 +226,12 @@ puts $handle "chain cells stepped down where setup could not carry them: $leftov
 # Stepping down swaps chain cells for wider ones in place, so they are legalized again (17 overlapped
 # their neighbours in the first full-size ECO, and the fill stage's placement check stopped it).
 place_new_cells
+# Legalization runs with the regions lifted, and in eco-6z2 it left one stripe member outside its stripe after
+# each round (u_loader.select_column[7]_reg_QN_BUFx2_ASAP7_75t_L_A_Y_BUFx2_ASAP7_75t_R_A, resized here), which
+# the sign-off placement check then failed. Members left outside go back inside on free sites once more.
+set late_moves [dict merge [return_stripe_members 40] [return_stripe_members 400]]
+set moved_cells [dict merge $moved_cells $late_moves]
+puts $handle "stripe members set back inside their stripe after legalization: [dict size $late_moves]"
 
 # nets whose pins changed, moved or were resized lose their wires
 set touched {}
@@ -247,9 +263,9 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-# Nets whose wire meets a pin on a line of the routing grid without a via (boundary_touch.py, run on 10_drt.odb
-# ahead of this stage) lose their wires too: the router stopped on such pins in the third pass (DRT-1231).
-set boundary_file $report_dir/eco_boundary_nets.txt
+# Nets whose wire meets a pin on a line of the routing grid without a via (boundary_touch.py, run on the
+# input database ahead of this stage) lose their wires too: the router stopped on such pins in the third pass (DRT-1231).
+set boundary_file $report_dir/${eco_tag}_boundary_nets.txt
 if {![file exists $boundary_file]} {
   error "$boundary_file is missing: boundary_touch.py did not run"
 }
@@ -289,7 +305,7 @@ dict for {name net} $touched {
 # pin box got guides over x 4 to 171 um and y 0.6 to 202 um and a 731 um wire (157 um in drt-6v), the pair
 # clocks' roots likewise, and setup fell to -1150 ps and hold to -796 ps at SS.
 utl::teeStringBegin
-global_route -congestion_report_file $report_dir/eco_congestion.rpt -allow_congestion -verbose \
+global_route -congestion_report_file $report_dir/${eco_tag}_congestion.rpt -allow_congestion -verbose \
   -congestion_iterations $route_congestion_iterations
 set grt_messages [utl::teeStringEnd]
 if {![regexp {Final congestion report:\n.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*\n} \
@@ -299,7 +315,7 @@ if {![regexp {Final congestion report:\n.*?\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)
 puts $handle "global route of the edited block: overflow $grt_overflow"
 if {$grt_overflow > 0} {
   close $handle
-  error "the ECO's global route overflows by $grt_overflow, see $report_dir/eco_congestion.rpt"
+  error "the ECO's global route overflows by $grt_overflow, see $report_dir/${eco_tag}_congestion.rpt"
 }
 # The router can stop on pins without access on nets that the edit did not touch (DRT-1231). The nets of
 # those pins' instances then lose their wires too and the route starts again, up to five times. The error
@@ -310,7 +326,7 @@ set_thread_count $::env(FLOW_THREADS)
 set route_attempts 0
 while 1 {
   utl::teeStringBegin
-  set route_failed [catch {detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1 \
+  set route_failed [catch {detailed_route -output_drc $report_dir/${eco_tag}_drc.rpt -verbose 1 \
     -droute_end_iter $route_end_iterations} route_message]
   set route_log [utl::teeStringEnd]
   if {!$route_failed} {
@@ -350,10 +366,10 @@ if {![design_is_routed]} {
 if {$route_violations > 0} {
   puts $handle "detailed route violations $route_violations"
   close $handle
-  write_db $out_dir/11_eco_failed.odb
-  error "the ECO route left $route_violations violations (11_eco_failed.odb)"
+  write_db $out_dir/${eco_out}_failed.odb
+  error "the ECO route left $route_violations violations (${eco_out}_failed.odb)"
 }
-set antenna_violations [check_antennas -report_file $report_dir/eco_antennas.txt]
+set antenna_violations [check_antennas -report_file $report_dir/${eco_tag}_antennas.txt]
 if {$antenna_violations > 0} {
   error "$antenna_violations antenna violations with no diode to repair them"
 }
@@ -364,16 +380,16 @@ set_case_analysis 0 [get_ports scan_en]
 puts $handle "new cells $new_cells, resized $resized_cells, nets rerouted [dict size $touched]"
 puts $handle "detailed route violations $route_violations"
 close $handle
-write_db $out_dir/11_eco.odb
+write_db $out_dir/$eco_out.odb
 
 # timing from a fresh extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $out_dir/11_eco.spef
+write_spef $out_dir/$eco_out.spef
 foreach corner {ss ff} {
-  read_spef -corner $corner $out_dir/11_eco.spef
+  read_spef -corner $corner $out_dir/$eco_out.spef
 }
-set handle [open $report_dir/eco.txt a]
+set handle [open $report_dir/$eco_tag.txt a]
 foreach corner {ss ff} {
   puts $handle [format "after, %s: setup wns %.1f ps, tns %.1f ps, hold wns %.1f ps, tns %.1f ps" $corner \
     [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
@@ -392,6 +408,6 @@ foreach pin [get_pins -hierarchical */CLK] {
 puts $handle [format "worst clock-pin slew at SS or FF %.1f ps, at %s" $worst_clock_slew $worst_clock_pin]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \
-  > $report_dir/eco_paths.txt
+  > $report_dir/${eco_tag}_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 10 -sort_by_slack -format full_clock_expanded \
-  >> $report_dir/eco_paths.txt
+  >> $report_dir/${eco_tag}_paths.txt

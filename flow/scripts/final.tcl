@@ -1,5 +1,5 @@
 set ::clock_tree_built 1
-set checkpoint 11_eco.odb
+set checkpoint 12_eco.odb
 # a trial may finish another database, such as the routed one ahead of the ECO
 if {[info exists ::env(FINAL_CHECKPOINT)]} {
   set checkpoint $::env(FINAL_CHECKPOINT)
