@@ -14,6 +14,52 @@ set handle [open $report_dir/global_route_rail_vias.txt w]
 puts $handle "M1-M2 rail via arrays rebuilt at $rail_via_pitch um: $rail_arrays arrays, $rail_cuts_before V1 cuts before, $rail_cuts_after after"
 close $handle
 
+# One tie cell for each constant load
+# Synthesis leaves one tie cell for each constant, however far apart its loads lie: the NEWS inputs at the
+# array's edges hang on a TIELOx1 with 128 loads over 435 um of half-perimeter (row 5's south edge) and on
+# six with 24 loads over 97 to 178 um (each row's west edge), counted on 7_dpl.odb. The resizer's drive
+# repair does not buffer tie nets, and their loads read 1.3 to 2.2 ns of slew against 320 ps: they are the
+# slew misses that every routed database carried (232 pins at sign-off on eco-6z2, the worst 1.36 ns at an
+# AO22 input in row 0). Each load gets a tie cell of its own beside it, legalized here.
+set tie_masters {}
+set ties_before 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master]} {
+    incr ties_before
+    if {$master ni $tie_masters} {
+      lappend tie_masters $master
+    }
+  }
+}
+foreach master $tie_masters {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  set lib_pin [lindex [get_lib_pins */$master/$port] 0]
+  if {$lib_pin eq ""} {
+    error "no Liberty pin for $master/$port"
+  }
+  repair_tie_fanout -separation 0.5 $lib_pin
+}
+set ties_after 0
+set tie_fanout_max 0
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    incr ties_after
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set tie_fanout_max [expr {max($tie_fanout_max, [llength [[$iterm getNet] getITerms]] - 1)}]
+      }
+    }
+  }
+}
+set saved_regions [lift_regions]
+detailed_placement
+check_placement -verbose
+restore_regions $saved_regions
+set handle [open $report_dir/global_route_ties.txt w]
+puts $handle "tie cells $ties_before before, $ties_after after (masters $tie_masters), largest fanout of a tie cell now $tie_fanout_max"
+close $handle
+
 # setup repair before routing, with placement parasitics
 # On the standing stores' tree (hold-6u) six endpoints missed setup by up to 52.2 ps, led by a row's operand
 # base register that fans out to all eight PEs of its row through a chain of two slew buffers. A trial of the
