@@ -38,6 +38,10 @@ eco-6x     6        ECO, cut off        \-         \-           \-      \-      
 eco-6y     6        ECO, stopped        \-         \-           \-      \-        7,108  19,271 (synth)
 eco-6z     6        ECO, routed         -1,150.3   -26,191      -750.4  \-        0      19,271 (synth)
 eco-6z2    6        ECO, routed         +3.0       0            -48.3   0         0      19,271 (synth)
+cts-7      6        clock tree          -55.8      -183.6       -95.7   \-        \-     19,271 (synth)
+hold-7     6        hold repair         -52.2      -166.0       +8.2    \-        \-     19,271 (synth)
+grt-7      6        global route        -17.1      -53.5        -31.9   0         \-     19,271 (synth)
+drt-7      6        detailed route      -23.0      -77.3        -28.9   \-        0      19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -73,3 +77,5 @@ signoff-6w, the second whole sign-off run, was made on the same database with th
 eco-6z is the ECO of commit e8e2fa2 on drt-6v: the 111 nets that meet a pin on a routing-grid line without a via were rerouted with the edited ones, and the route ran through all its passes to no violation (14 passes). Its timing figures are from the extracted database (hold at FF): the ECO's incremental global route had sent the loader's rerouted nets round the block, so setup and hold fell far below drt-6v's, and its database is not used (``route6.rst``).
 
 eco-6z2 is the ECO of commit dca1bd7: the nets without a wire are routed globally against the wires of the others (overflow 0), and the route ran to no violation in seven passes. Setup meets at SS and FF; hold misses by 48.3 ps at FF (extracted), in the loader's transpose buffer behind the split clock leaves, and 233 nets exceed the slew limit (``route6.rst``). It is the first ECO database, and the final stage and a whole sign-off run were made on it.
+
+cts-7, hold-7, grt-7 and drt-7 are ``make route FLOW_THREADS=12`` from an empty build folder on a new machine, with the clock-leaf split in the tree stage (commit bed3cb3) and one tie cell for each constant load in the global-route stage (commit eadd8b1), recorded in ``route7.rst``. Hold figures are at FF (placement parasitics for cts-7 and hold-7, global routes for grt-7, extracted for drt-7). 156 nets exceed the slew limit at global route and 906 after extraction; every tie cell now drives one load.

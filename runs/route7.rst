@@ -1,0 +1,66 @@
+Routing, second series
+======================
+
+The runs below start from an empty build folder on a new machine (the build folder and its databases were lost with the old one). They carry three changes against the drt-6v and eco-6z2 flow of ``route6.rst``, each from a figure of the sign-off run signoff-6z2 (``signoff6.rst``):
+
+- The clock-leaf split (``flow/scripts/clock_split.tcl``) runs in the tree stage instead of the ECO. In eco-6z2 the split was made on the routed database and its new nets were timed on placement estimates by the ECO's hold round, while the routed leaves were slower (94.1 ps in one split leaf buffer at FF): hold missed by 48.3 ps at FF after extraction. Made in the tree stage, the split leaves are built, repaired for hold, routed and extracted like every other leaf before the ECO reads them.
+- The global-route stage gives each constant load a tie cell of its own (``repair_tie_fanout``). The array's edge NEWS inputs hung on seven tie cells with up to 128 loads, which the resizer's drive repair does not buffer.
+- The ECO runs in two rounds (``ECO_ROUND=2`` of ``flow/scripts/eco.tcl``): the second reads the first round's database with its extracted parasitics, and copies it unchanged where nothing is left to mend. The ECO also sets back the stripe members that its last legalization leaves outside their stripe (one in eco-6z2).
+
+cts-7 and hold-7: the split in the tree stage
+---------------------------------------------
+
+``make route FLOW_THREADS=12`` of commit bed3cb3 from an empty build folder, from 01:46. Synthesis to detailed placement took an hour. The tree stage split 110 leaves, every leaf whose flip-flops span more than 60 um, all of them pair clocks of the loader's transpose buffer (``cts_clock_split.txt``)::
+
+    clock leaves split (sinks over 60 um): 110
+      clknet_1_1_0_u_loader.gen_line[7].gen_column[7].pair_clk: 9 sinks over 80.7 um, worst clock-pin slew not read; 5 moved to clkbuf_split_1
+      clknet_1_0_0_u_loader.gen_line[7].gen_column[6].pair_clk: 8 sinks over 85.9 um, worst clock-pin slew not read; 4 moved to clkbuf_split_2
+
+The stage's timing after the tree and after its repair (``cts_timing.txt``, placement parasitics) equals the table's figures for cts-6u and hold-6u (``README.rst``): setup -55.8 ps (TNS -183.6 ps) at SS and hold -95.7 ps at FF after the tree; setup -52.2 ps (TNS -166.0 ps) and hold +8.2 ps at FF after the repair. The worst paths lie outside the loader's leaves, so the split does not show in these figures. The bulk hold repair (``cts_hold_fix.txt``) gave 11,054 chains of 12,748 delay cells in its first round and 41 in its second.
+
+grt-7: one tie cell for each constant load
+------------------------------------------
+
+A look at the slew misses on the placed database (``report_check_types -max_slew`` with placement parasitics on ``7_dpl.odb``, and an ``openroad -python`` count of the tie cells' nets) found the misses of 1.3 to 2.2 ns on the loads of tie cells::
+
+    TIELOx1_ASAP7_75t_L: 8, TIEHIx1_ASAP7_75t_L: 4; 12 tie nets, 286 loads
+    (loads, half-perimeter um, net)
+    (128, 435.1, gen_row[5].u_row_south_news)
+    (24, 177.8, gen_row[0].u_row.gen_pe[0].u_pe_west_news)   and five more west-edge nets of 24 loads, 97 to 167 um
+
+These are the constant NEWS inputs at the array's edges. The resizer's drive repair leaves tie nets alone, so every routed database carried them: the 232 slew misses of signoff-6z2 (worst 1.36 ns at an AO22 input in row 0, PE 5) are these loads. The global-route stage now runs ``repair_tie_fanout`` for each tie master ahead of its other repairs and legalizes the new cells (commit eadd8b1). On the tree database a trial of the same code gave 286 tie cells of fanout 1 and left 32 slew misses before repair. In the stage (``global_route_ties.txt``, ``global_route_timing.txt``, ``global_route_usage.txt``)::
+
+    tie cells 12 before, 286 after (masters TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L), largest fanout of a tie cell now 1
+    setup repair before routing, placement parasitics: setup wns ss -51.2 ps before, 11.3 ps after legalization, tns 0.0 ps
+    end of stage, ss: setup wns -17.1 ps, tns -53.5 ps, hold wns -15.4 ps, tns -39.5 ps
+    end of stage, ff: setup wns 259.1 ps, tns 0.0 ps, hold wns -31.9 ps, tns -1262.7 ps
+    max slew violations 156, max capacitance 0
+    Total          6479102       2229321           34.41%             0 /  0 /  0
+
+============================  ==========  ==========
+Global route                  grt-6v      grt-7
+============================  ==========  ==========
+setup WNS at SS (ps)          -18.2       -17.1
+setup TNS at SS (ps)          -57.9       -53.5
+hold WNS at FF (ps)           -19.4       -31.9
+nets over the slew limit      287         156
+overflow                      0           0
+============================  ==========  ==========
+
+The 156 slew misses left at global route are all within 66 ps of the 320 ps limit (385 ps at most, on the row-0 operand-select D pins), for the ECO's drive repair on extracted parasitics. Hold at FF is 12.5 ps worse than grt-6v's with global-route parasitics; the ECO's hold round now reads every leaf, split ones included, as extracted.
+
+drt-7: detailed routing
+-----------------------
+
+The detailed route of grt-7 in the same ``make route`` (12 threads) took 2 hours 1 minute, with a peak of 44.6 GB, and ended clean in its eighth pass. Violations after each pass, from the router's DRT-0199 lines, against drt-6v::
+
+    drt-6v   55,330   10,521   8,859   223   19   6   0
+    drt-7    55,853   10,740   8,537   222    8   1   1   0
+
+Timing from parasitics extracted from the routed database (``detail_route_timing.txt``)::
+
+    ss: setup wns -23.0 ps, tns -77.3 ps, hold wns -11.1 ps, tns -33.2 ps
+    ff: setup wns 275.0 ps, tns 0.0 ps, hold wns -28.9 ps, tns -2037.8 ps
+    max slew violations 906, max capacitance 0
+
+Setup is 11.5 ps better than drt-6v's (-34.5 ps), led as there by row 0's bank write data behind ``r1_write_word_reg``, and slew misses fell from 1,117 to 906. The worst hold paths at FF are still in the loader's transpose buffer (``u_loader.transpose[358]_reg`` to ``u_loader.transpose[950]_reg``, -28.9 ps): no stage repairs hold after the tree stage's repair, and these now go to the ECO's hold round, which reads the split leaves as extracted.
