@@ -64,3 +64,35 @@ Timing from parasitics extracted from the routed database (``detail_route_timing
     max slew violations 906, max capacitance 0
 
 Setup is 11.5 ps better than drt-6v's (-34.5 ps), led as there by row 0's bank write data behind ``r1_write_word_reg``, and slew misses fell from 1,117 to 906. The worst hold paths at FF are still in the loader's transpose buffer (``u_loader.transpose[358]_reg`` to ``u_loader.transpose[950]_reg``, -28.9 ps): no stage repairs hold after the tree stage's repair, and these now go to the ECO's hold round, which reads the split leaves as extracted.
+
+eco-7: the first ECO round on drt-7
+-----------------------------------
+
+``make eco FLOW_THREADS=10`` of commit eadd8b1 on drt-7, from 05:23; the round ended at 07:05, its detailed route taking 1 hour 15 minutes at up to 47.8 GB. The make was stopped after the first round, so that the final stage and the sign-off's timing groups could run on its database in this session: the second round (``ECO_ROUND=2``) has not run yet. The round's report (``eco.txt``)::
+
+    before: setup wns -23.0 ps, hold wns -56.9 ps, slew 906, capacitance 0
+    port buffers 76
+    stripe members set back inside their stripe on free sites: 519, the largest move 24.4 um
+    clock leaves split (worst clock-pin slew over 40 ps, sinks over 60 um): 0
+    hold: 1619 endpoints within 10 ps at SS or FF; 1619 chains of 1620 delay cells; 0 chains shortened and 0 endpoints left for setup
+    stripe members outside their stripe after legalization: 0
+    chain cells stepped down where setup could not carry them: 62
+    stripe members outside their stripe after legalization: 0
+    stripe members set back inside their stripe after legalization: 0
+    nets meeting a pin on a routing-grid line without a via: 110, of which 110 rerouted and 0 removed by the edits
+    global route of the edited block: overflow 0
+    new cells 1940, resized 73, nets rerouted 5328
+    detailed route violations 0
+    after, ss: setup wns -11.1 ps, tns -31.9 ps, hold wns -25.7 ps, tns -100.0 ps
+    after, ff: setup wns 271.1 ps, tns 0.0 ps, hold wns -22.5 ps, tns -347.5 ps
+    max slew violations 89, max capacitance 0
+    worst clock-pin slew at SS or FF 69.5 ps, at u_sequencer.issue[16]_reg/CLK
+
+The drive repair found 153 nets over the slew limit (``RSZ-0034``) and buffered them with 244 buffers; the setup repair mended the 10 endpoints below zero with 7 threshold-voltage swaps. The route went 15,197, 924, 540, 22 and 0 violations over its five passes. The last legalization left no stripe member outside its stripe, so the step that sets such members back had nothing to do.
+
+Against eco-6z2, hold at FF improved from -48.3 to -22.5 ps and slew misses fell from 233 to 89, while setup at SS fell from +3.0 to -11.1 ps. The hold misses left after extraction are of two kinds (``eco_paths.txt``, at FF, scan_en free as in the repair):
+
+- scan inputs into their chain's first flip-flop, with the shift-mode budgets that the ECO gives the scan ports: ``scan_in[0]`` to ``u_loader.read_group[1]_reg`` at -22.5 ps and ``scan_in[4]`` at -16.0 ps;
+- the transpose buffer, -15.6 ps and less (``u_loader.transpose[845]_reg`` to ``u_loader.transpose[909]_reg``).
+
+Why the round's own hold repair left these has not been traced on the database. A likely cause, by reasoning only: the round moved 519 stripe members and added 1,940 cells, and timed every net that it changed on placement estimates, so that the rerouted nets, clock leaves among them, came out slower or faster than the repair assumed. That is what the second round is for: it reads this database with its extracted parasitics, where no stripe member, port buffer or leaf is left to move. The setup miss runs from ``gen_row[5].u_row.r2_base_opr_reg`` to ``gen_row[5].u_row.gen_pe[7].u_pe.acc[22]_reg``, row 5's operand-base fanout, which leads the setup list since grt-6u.

@@ -46,7 +46,7 @@ The project needs the tools on this machine's path: Yosys with read_slang, OpenR
 |---|---|
 | `make ci` | The landing checks (also `.ci/run`): sign-off lock, design, bench, mutants and coverage, the model's self-check, the four-state simulation, the flow through global placement with the floorplan check, and early sign-off on the placed database. It ends with a line `N passed, M failed`. |
 | `make place`, `make cts` | Synthesis, floorplan, power grid, scan swap, global placement, scan stitching and detailed placement into `build/pea/`; then the clock tree (`8_cts_tree.odb`) and its repair (`8_cts.odb`). |
-| `make route`, `make eco`, `make final` | Global and detailed routing, the scripted ECO stage, and the final database, netlist and GDS. |
+| `make route`, `make eco`, `make final` | Global and detailed routing, the scripted ECO stage in two rounds (the second on the first's extracted parasitics, a copy where nothing is left), and the final database, netlist and GDS. |
 | `make signoff` | Everything from a clean checkout to GDS, then `signoff run` on the whole configuration and the project's own checks (`scripts/signoff.sh`). It runs outside CI. With `SIGNOFF_RECORD=1` the command writes its figures to `runs/signoff.csv` (`--record`), to be committed. |
 | `make bench`, `make mutants`, `make coverage` | The sign-off function checks alone. |
 | `make fourstate`, `make rows8`, `make model-check`, `make scan-shift` | The project's own checks: no unknown control output after reset (Icarus), the workload at 8 rows, the model against a direct computation, and a gate-level flush of every scan chain (`make scan-shift-fault` shows it failing on a moved scan input). |
