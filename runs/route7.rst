@@ -96,3 +96,32 @@ Against eco-6z2, hold at FF improved from -48.3 to -22.5 ps and slew misses fell
 - the transpose buffer, -15.6 ps and less (``u_loader.transpose[845]_reg`` to ``u_loader.transpose[909]_reg``).
 
 Why the round's own hold repair left these has not been traced on the database. A likely cause, by reasoning only: the round moved 519 stripe members and added 1,940 cells, and timed every net that it changed on placement estimates, so that the rerouted nets, clock leaves among them, came out slower or faster than the repair assumed. That is what the second round is for: it reads this database with its extracted parasitics, where no stripe member, port buffer or leaf is left to move. The setup miss runs from ``gen_row[5].u_row.r2_base_opr_reg`` to ``gen_row[5].u_row.gen_pe[7].u_pe.acc[22]_reg``, row 5's operand-base fanout, which leads the setup list since grt-6u.
+
+signoff-7p: sign-off's layout and timing groups on eco-7
+--------------------------------------------------------
+
+The final stage was run on the first round's database (``FINAL_CHECKPOINT=11_eco.odb``; ``final.odb``, netlist and GDS in under two minutes), and ``signoff run signoff/pea.toml --only placement,parasitics,slack,electrical,clocks`` on it, 12 jobs, from 07:10. It is a partial run (``SIGNOFF PARTIAL``): DRC, LVS, gate-level simulation, equivalence, power, IR and the other groups were not run on this database. The pictures in ``eco7/`` come from its GDS (``make gds-picture``). The command's lines (times from the run's start)::
+
+    FAIL  placement    4 of 5 items passed, 155 s
+            fail pending/legal: nothing fails under the pending row pea:placement:legal: remove the row
+    OPEN  electrical   11 of 13 items passed, 2589 s
+            fail slew/func/SS: 89 pins over; worst u_loader.gen_line[1].gen_column[7].u_pair_gate.u_icg/ENA 0.4068 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed, 2598 s
+    FAIL  slack        41 of 48 items passed, 2599 s
+            fail setup/func/SS: -0.011138 ns (at least 0), gen_row[5].u_row.r2_base_opr_reg/QN to gen_row[5].u_row.gen_pe[7].u_pe.acc[22]_reg/D; 4 of 51352 endpoints miss
+            fail hold/func/SS: -0.025668 ns, u_loader.transpose[963]_reg/QN to u_loader.transpose[899]_reg/SI; 5 of 51288 endpoints miss
+            fail hold/func/TT: -0.01772 ns, the same path; 8 endpoints miss
+            fail hold/func/FF: -0.013801 ns, u_loader.transpose[845]_reg/QN to u_loader.transpose[909]_reg/SI; 69 endpoints miss
+            fail hold/shift/SS: -0.025668 ns, the transpose path above; 7 endpoints miss
+            fail hold/shift/TT: -0.021185 ns, scan_in[3] to gen_row[0].u_row.gen_pe[2].u_pe.gen_h[0].value[10]_reg/SI; 11 endpoints miss
+            fail hold/shift/FF: -0.023183 ns, the same path; 72 endpoints miss
+
+Against signoff-6z2 on eco-6z2:
+
+- Placement: no cell outside its stripe (one before); the check failed only because the pending row had nothing left under it, and the row is removed.
+- Hold: -13.8 ps at FF with 69 endpoints in ``func`` (-48.3 ps, 548), -25.7 ps at SS (-30.1 ps); in ``shift`` -23.2 ps at FF, led by scan inputs into their chain's first flip-flop.
+- Slew: 89 pins over the limit at SS and none at TT or FF (232, 122 and 123), the worst 406.8 ps where it was 1.36 ns; the tie-cell loads are gone from the list.
+- Setup: -11.1 ps at SS on 4 endpoints of row 5's operand-base fanout, where eco-6z2 met it; a new pending row.
+- The ECO's own report after extraction (``eco.txt``) agreed with these to the tenth of a picosecond for setup at SS and hold at SS, and gave -22.5 ps at FF with the scan ports' shift budgets and ``scan_en`` free, where sign-off's ``func`` mode reads -13.8 ps.
+
+The project's targets script on the same database (``make targets``): core skew 168.7 ps at SS and 117.2 ps at FF, insertion up to 591.5 ps at SS, SLVT 17.86%, core utilization 63.54%, stripes 66.51% to 68.02%, chains of 1,516 and 1,517 flip-flops (0.07%), 84.47% of the core flip-flops behind a gate, no misplaced pin. Skew and insertion are worse than eco-6z2's (141.6 ps, 565.0 ps); the cause has not been traced. The ``rtl`` check, tried again alone on this database (``--only rtl``), stopped as before.
