@@ -43,6 +43,7 @@ hold-7     6        hold repair         -52.2      -166.0       +8.2    \-      
 grt-7      6        global route        -17.1      -53.5        -31.9   0         \-     19,271 (synth)
 drt-7      6        detailed route      -23.0      -77.3        -28.9   \-        0      19,271 (synth)
 eco-7      6        ECO, first round    -11.1      -31.9        -22.5   0         0      19,271 (synth)
+eco2-7     6        ECO, stopped        \-         \-           \-      0         1,934  19,271 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -82,3 +83,5 @@ eco-6z2 is the ECO of commit dca1bd7: the nets without a wire are routed globall
 cts-7, hold-7, grt-7 and drt-7 are ``make route FLOW_THREADS=12`` from an empty build folder on a new machine, with the clock-leaf split in the tree stage (commit bed3cb3) and one tie cell for each constant load in the global-route stage (commit eadd8b1), recorded in ``route7.rst``. Hold figures are at FF (placement parasitics for cts-7 and hold-7, global routes for grt-7, extracted for drt-7). 156 nets exceed the slew limit at global route and 906 after extraction; every tie cell now drives one load.
 
 eco-7 is the first ECO round of commit eadd8b1 on drt-7: 76 port buffers, 519 stripe members set back, 1,620 hold cells and 244 drive buffers, routed clean in five passes. Hold at FF is -22.5 ps (extracted; -48.3 ps in eco-6z2), with 89 slew misses, and setup at SS is -11.1 ps on row 5's operand-base fanout (``route7.rst``). The second round has not run yet; the final stage and the sign-off's timing and layout groups were run on the first round's database.
+
+eco2-7 is the second ECO round on eco-7, run beside the sign-off groups and stopped in its second route pass at the session's end; its DRC figure is the router's own count after its first pass, and it left no database (``route7.rst``).

@@ -125,3 +125,10 @@ Against signoff-6z2 on eco-6z2:
 - The ECO's own report after extraction (``eco.txt``) agreed with these to the tenth of a picosecond for setup at SS and hold at SS, and gave -22.5 ps at FF with the scan ports' shift budgets and ``scan_en`` free, where sign-off's ``func`` mode reads -13.8 ps.
 
 The project's targets script on the same database (``make targets``): core skew 168.7 ps at SS and 117.2 ps at FF, insertion up to 591.5 ps at SS, SLVT 17.86%, core utilization 63.54%, stripes 66.51% to 68.02%, chains of 1,516 and 1,517 flip-flops (0.07%), 84.47% of the core flip-flops behind a gate, no misplaced pin. Skew and insertion are worse than eco-6z2's (141.6 ps, 565.0 ps); the cause has not been traced. The ``rtl`` check, tried again alone on this database (``--only rtl``), stopped as before.
+
+The ``clocks`` group had not reported by 08:46, when the run was stopped to land the session's work, so this run has no clock-pin slew figure; the ``pea:clocks:slew/*`` row keeps eco-6z2's figure.
+
+eco2-7: the second ECO round, stopped in its route
+--------------------------------------------------
+
+``make eco FLOW_THREADS=8`` from 07:17, beside signoff-7p, ran the second round (``ECO_ROUND=2``) on eco-7's database with its extracted parasitics. From its log: the drive repair found 20 nets over the slew limit and inserted 28 buffers; the setup repair mended its 4 endpoints with one threshold-voltage swap; the global route of the edited block routed 807 nets without a wire. Its detailed route left 1,934 violations after its first pass and was in its second, with the machine's memory full and 8 GB of swap in use beside the sign-off run, when it was stopped at 08:46 to land the session's work. It left no database and no report. Its hold round's counts are in the stage report, which the stop did not flush, so they are not known. The next run of ``make eco`` starts the round again from eco-7, alone on the machine.

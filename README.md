@@ -2,9 +2,9 @@
 
 Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip's logic die: 6 rows of 8 SIMD processing elements, one 256 x 128 SRAM bank per row, a sequencer with a 256 x 32 program store, a window loader on a 128-bit pixel stream, a result reducer with a 256 x 64 result store on a 64-bit result stream, and an AHB-Lite control port on its own clock. It finds corners with a Harris score and tracks them by full-search block matching. It is built flat in ASAP7 for 900 MHz at the slow corner, with its own Yosys and OpenROAD flow driven by make.
 
-![Signal routing M2 to M7 of the routed database, run drt-6v (GDS from the final stage, make gds-picture)](runs/drt6v/final_signal.png)
+![Signal routing M2 to M7 after the first ECO round, run eco-7 (GDS from the final stage, make gds-picture)](runs/eco7/final_signal.png)
 
-The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation, and the scripted ECO stage has produced its first database (eco-6z2, `runs/route6.rst`): setup meets at SS and FF, every port has its buffer, slew misses fell from 1,117 to 233, and the route ended clean. A whole sign-off run in both modes was made on it through the final stage (signoff-6z2, `runs/signoff6.rst`). It ended `SIGNOFF FAIL` with 24 checks passed. It passes DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, crossings, the grid, power and static IR drop under the power-virus load (at most 1.81% at SS and 1.69% at FF), and setup in both modes. It misses hold by 48.3 ps at FF in the loader's transpose buffer, behind the clock leaves that the ECO splits, and the slew limit on 232 pins. One cell lies outside its stripe, one clock pin is at 60.8 ps against the 60 ps clock-slew limit, and the rtl check stops in the tool. Its figures are recorded in `runs/signoff.csv`. Clock skew (141.6 ps at SS), insertion (565 ps) and stripe utilization stay missed. Earlier whole runs on the routed database ahead of the ECO are signoff-6v and signoff-6w.
+The design is **not signed off**. The full design is routed on M2 to M7 without a DRC violation, and the scripted ECO stage now runs in two rounds. In the second series of runs (`runs/route7.rst`) the clock-leaf split moved into the tree stage and each constant load got a tie cell of its own. The first ECO round (eco-7) routed clean, with no cell outside its stripe. Sign-off's layout and timing groups on its final database (signoff-7p, a partial run) pass placement and parasitics. Hold misses by 13.8 ps at FF in `func` (69 endpoints, the loader's transpose buffer; -48.3 ps before) and by 23.2 ps in `shift` (scan inputs). Setup misses by 11.1 ps at SS on 4 endpoints, and 89 pins exceed the slew limit at SS (232 before, 1.36 ns worst then, 407 ps now). The second ECO round, on the first round's extracted parasitics, is meant for these; its first try was stopped in its route at the session's end. The last whole sign-off run, signoff-6z2 on eco-6z2 (`runs/signoff6.rst`), ended `SIGNOFF FAIL` with 24 checks passed: DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants, crossings, the grid, power and static IR drop under the power-virus load (at most 1.81% at SS) among them. It has not been repeated on eco-7. Clock skew (168.7 ps at SS on eco-7), insertion (591.5 ps) and stripe utilization stay missed, and the rtl check stops in the tool.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test.
 
@@ -12,8 +12,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 
 | Target (requirements) | Limit | Measured | Run, commit | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | +3.0 ps at SS extracted after the ECO, and met at sign-off in both modes; -34.5 ps on the routed database ahead of the ECO | drt-6v, eco-6z2, signoff-6z2; dca1bd7 | met |
-| Hold at FF | 0 ps | -48.3 ps at FF (548 endpoints), -30.1 ps at SS, in both modes, after the ECO, in the loader's transpose buffer behind the split clock leaves; -20.4 ps on the routed database ahead of the ECO | eco-6z2, signoff-6z2; dca1bd7 | missed |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | -11.1 ps at SS on 4 endpoints after the first ECO round (sign-off slack, func); +3.0 ps on eco-6z2, met at sign-off in both modes there | eco-7, signoff-7p, eadd8b1; eco-6z2, signoff-6z2, dca1bd7 | missed |
+| Hold at FF | 0 ps | -13.8 ps at FF (69 endpoints) in func and -23.2 ps in shift after the first ECO round, -25.7 ps at SS; -48.3 ps at FF on eco-6z2 | eco-7, signoff-7p, eadd8b1; eco-6z2, signoff-6z2, dca1bd7 | missed |
 | Fabric clock, asynchronous | 2.5 ns | met at sign-off on the routed database (no `hclk` setup miss in either mode) | signoff-6w, af018e6 | met |
 | Pixel stream budget | 445 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
 | Result stream budget | 555 ps in and out | constrained; early sign-off sdc | early-6, 0366f45 | constrained |
@@ -21,8 +21,8 @@ The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a re
 | Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off; the shift SDC no longer checks hold from one clock into the other's D pins | signoff-6w, af018e6 | constrained |
 | Full scan | 16 chains within 5% | 16 chains of 1,516 or 1,517 flip-flops (0.07%); every chain flushed at gate level on the routed database (`make scan-shift`, 16 of 16 chains, 24,267 flip-flops, no mismatch; the moved-input fault is caught) | dpl-6s; signoff-6w, af018e6 | met |
 | Clock gating throughout | every enabled group | 1,883 clock gates; 84.5% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | cts-6s, 9ce54e2 | met |
-| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 119.2 ps at SS, 93.4 ps at FF on the routed database; 141.6 ps at SS, 108.6 ps at FF after the ECO, whose clock-leaf split adds to it | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7 | missed |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps on the previous floorplan; 422.8 to 542.0 ps on the routed database; 423.4 to 565.0 ps after the ECO | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7 | missed |
+| Skew in the core domain | 80 ps | 85.4 ps at SS, 72.7 ps at FF on the previous floorplan; 119.2 ps at SS, 93.4 ps at FF on the routed database; 141.6 ps at SS, 108.6 ps at FF on eco-6z2; 168.7 ps at SS, 117.2 ps at FF on eco-7 | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7; eco-7, eadd8b1 | missed |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 425.9 to 511.3 ps on the previous floorplan; 422.8 to 542.0 ps on the routed database; 423.4 to 565.0 ps on eco-6z2; 422.8 to 591.5 ps on eco-7 | cts-6s, 9ce54e2; signoff-6w, af018e6; signoff-6z2, dca1bd7; eco-7, eadd8b1 | missed |
 | SLVT share of cells | at most 28% | 20.6% after detailed placement, 19.6% after the tree, 18.1% on the routed database | dpl-6s, cts-6s, 9ce54e2; signoff-6w, af018e6 | met |
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um | dpl-6s, dpl-6u; 9ce54e2, 251e44b | met |
 | Starting utilization | 52% | 52.0% at the floorplan, 57.4% after detailed placement; 63.5% after the ECO, and 66.5% to 68.0% in the stripes against their band of 49% to 61% | dpl-6s, 9ce54e2; signoff-6z2, dca1bd7 | met at the start; stripes missed |
@@ -70,7 +70,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 Open items of the sign-off stand in `signoff/pending`, each with its figure and cause. Beyond the open targets above:
 
 - The full design is routed without a DRC violation (drt-6v, `runs/route6.rst`). The earlier try, drt-6u, stalled on `Rect Only` faults, which lay on the clock nets above the gates: those nets kept the tree stage's rule of double width on every layer, and the wide wires met the via enclosures in shapes that the rect-only layers forbid. The global-route stage now gives them the layer's width and double spacing on M4 to M7.
-- The ECO stage produced its first database in eco-6z2 (`runs/route6.rst`). Before it, its tries stopped in the drive repair (EST-0104), at the fill step on 17 overlapping cells (eco-6v), in a whole-block reroute after a pin-access stop (eco-6w), with the machine lost (eco-6x), and on DRT-1231 at the start of the route's third pass (eco-6y). That stop came from wires that meet an SDFHx1 D pin's M2 shape, without a via, exactly on a line of the routing grid where the third pass's windows end: the ECO now reroutes those 111 nets (`flow/scripts/boundary_touch.py`). The next try (eco-6z) routed clean, but its incremental global route sent the loader's rerouted nets round the block (a 157 um net routed to 731 um, setup -1150 ps). The ECO now routes the nets without a wire globally against the others' wires, in 35 seconds. Open in the ECO: its hold round reads the split clock leaves on placement estimates, and the routed leaves are slower (94 ps in one split leaf buffer at FF), which leaves hold misses of up to 48.3 ps in the transpose buffer; 232 slew misses; one stripe member left outside its stripe after legalization.
+- The ECO stage produced its first database in eco-6z2 (`runs/route6.rst`). Before it, its tries stopped in the drive repair (EST-0104), at the fill step on 17 overlapping cells (eco-6v), in a whole-block reroute after a pin-access stop (eco-6w), with the machine lost (eco-6x), and on DRT-1231 at the start of the route's third pass (eco-6y). That stop came from wires that meet an SDFHx1 D pin's M2 shape, without a via, exactly on a line of the routing grid where the third pass's windows end: the ECO now reroutes those 111 nets (`flow/scripts/boundary_touch.py`). The next try (eco-6z) routed clean, but its incremental global route sent the loader's rerouted nets round the block (a 157 um net routed to 731 um, setup -1150 ps). The ECO now routes the nets without a wire globally against the others' wires, in 35 seconds. In the second series (`runs/route7.rst`) the clock-leaf split comes in the tree stage, so that the ECO's hold round reads the split leaves as extracted; the global-route stage gives each constant load its own tie cell (the 232 slew misses of eco-6z2 were the loads of seven tie cells with up to 128 loads); and the ECO sets back the stripe members that its last legalization leaves outside. The first round (eco-7) leaves hold -13.8 ps at FF, setup -11.1 ps at SS and 89 slew misses at sign-off. Its hold repair timed the nets it changed on placement estimates; the second round, on its extracted parasitics, has not yet run to its end.
 - The first whole sign-off run (signoff-6v, `runs/signoff6.rst`) passed DRC, LVS, gate-level simulation, equivalence, the bench, coverage, mutants and the grid check. Besides the ECO stage's misses it found two faults that no earlier run had shown. The shift SDC timed the functional crossings into D pins, which missed hold by up to 311 ps, and 74 ports reach logic with no buffer. The shift SDC now declares hold false from each clock into the other clock's D pins, which are not captured while `scan_en` is high; the lockup latch's path into a scan input keeps its check. The second whole run (signoff-6w) read that SDC. The ECO stage now buffers the ports and repairs the scan inputs' shift hold, which the functional SDC left without a hold relation (12 scan inputs short by up to 91 ps at SS). The port buffers wait on the ECO database.
 - Hold repair after the tree now runs in 15 minutes by delay-cell chains (`flow/scripts/hold_fix.tcl`, 12,336 cells for 10,961 endpoints) where the resizer alone mended about 35 endpoints a minute. The global-route stage does not repair (`route_repair 0`): with parasitics from the global routes every inserted buffer reroutes its nets at once. The misses after detailed routing (setup -34.5 ps at SS, hold -20.4 ps at FF, 1,117 slew misses, extracted) are left for the ECO stage.
 - The clock tree misses skew and insertion. On the previous floorplan (cts-6s) skew was 85.4 ps at SS and insertion 511 ps; with the stores standing (cts-6u) the same settings gave 125.1 ps and 575 ps, and setup after the tree fell from +45.5 to -55.8 ps (-52.2 ps after hold repair, with hold +8.2 ps at FF), for a cause not yet traced (`runs/cts6.rst`). The tree builder adds about 145 delay buffers to balance 1,879 gated trees against the free flip-flops.
