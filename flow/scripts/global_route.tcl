@@ -218,11 +218,8 @@ proc repair_round {round title hold_margin} {
   set_dont_use {HB*xp67_ASAP7_75t_SL}
   unset_case_analysis [get_ports scan_en]
   repair_design
-  # No buffer is removed here: on the grid before the hot-spot straps (PDN_HOT_SPOTS=0) the resizer took one
-  # out under the incremental route, and the hold repair's estimate from the placement then stopped
-  # (EST-0104, inconsistent parasitics state). Run 10 at 10 threads removed none in either round.
   if {$route_setup_repair} {
-    repair_timing -setup -setup_margin 0 -skip_buffer_removal
+    repair_timing -setup -setup_margin 0
   }
   # bulk delay cells first (hold_fix.tcl), then the resizer for what is left
   lassign [hold_fix_round $round $hold_margin $cts_hold_setup_margin 60000] endpoints chains cells limited skipped
