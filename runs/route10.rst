@@ -1,0 +1,80 @@
+Run 10: make signoff from an empty build folder
+===============================================
+
+Run 10 is ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`` from an empty build folder, in a clean work tree at commit c8c869e, started at 17:20:56. Every stage ran at 10 threads, and nothing else in the run was changed by hand. It is the flow of run 9 (``route9.rst``), and its reports up to the detailed route equal run 9's line for line: synthesis, floorplan, scan stitch, the tree's timing, the global route's timing and hold repair, and the extracted timing after detailed routing. Run 9 had reached detailed routing with 8 threads up to the tree and 10 after it, so the thread count below the tree does not change these stages' results.
+
+Beside it ran, at lower priority, an ECO trial on drt-9 at 5 threads (eco-9t, below) and the grid before the hot-spot straps (``PDN_HOT_SPOTS=0``, ``ir_routed.rst``). Wall times are therefore upper bounds for a quiet machine.
+
+Stage times and memory
+----------------------
+
+Each stage's wall time and peak resident memory, as the Makefile writes them (``build/pea/logs/STAGE.time``):
+
+=================  ===========  ===========
+Stage              Wall time    Peak memory
+=================  ===========  ===========
+synth              6 min 3 s    0.9 GB
+floorplan          29 s         1.2 GB
+pdn                1 min 47 s   2.1 GB
+scan_swap          7 s          0.5 GB
+global_place       5 min 48 s   3.0 GB
+scan_stitch        1 min 3 s    1.7 GB
+detail_place       5 min 22 s   3.9 GB
+cts                14 min 27 s  4.5 GB
+cts_repair         9 min 48 s   4.6 GB
+global_route       19 min 50 s  6.8 GB
+detail_route       61 min 36 s  24.7 GB
+eco_boundary       48 s         0.9 GB
+eco                41 min 47 s  28.6 GB
+eco2_boundary      44 s         0.9 GB
+=================  ===========  ===========
+
+The stages through detailed routing took 2 h 6 min. The peak of the whole run so far is the ECO's 28.6 GB, against 47.8 GB in run 7's ECO.
+
+drt-10: detailed route
+----------------------
+
+Clean after five passes (51,167, then 9,561, 7,379, 185 and 0 violations, as drt-9). After extraction (``detail_route_timing.txt``)::
+
+    ss: setup wns -10.6 ps, tns -17.1 ps, hold wns 20.0 ps, tns 0.0 ps
+    ff: setup wns 295.5 ps, tns 0.0 ps, hold wns 3.0 ps, tns 0.0 ps
+    max slew violations 191, max capacitance 0
+
+The setup miss is ``gen_row[0].u_row.r1_write_word_reg`` into bank 0's write inputs, whose SRAM model has only a typical view.
+
+eco-10: the first ECO round
+---------------------------
+
+The round (``eco.txt``) put a buffer at 83 ports, set 390 stripe members back inside their stripe (the largest move 72.3 um), split no clock leaf, added 111 hold cells on 111 endpoints within 10 ps of hold, repaired 29 nets for slew with 56 buffers and mended the three setup endpoints by two resizes. It rerouted 1,603 nets, 136 of them for pins met on a routing-grid line without a via, and the route ended clean after seven passes (6,599, then 488, 284, 22, 1, 1 and 0 violations). After extraction::
+
+    ss: setup wns 22.8 ps, tns 0.0 ps, hold wns 8.6 ps, tns 0.0 ps
+    ff: setup wns 277.5 ps, tns 0.0 ps, hold wns 0.6 ps, tns 0.0 ps
+    max slew violations 22, max capacitance 0
+    worst clock-pin slew at SS or FF 93.7 ps, at u_loader.gen_line[2].gen_column[4].pair_value[15]_reg/CLK
+
+Hold at FF is within the flow's 10 ps margin and 22 pins still exceed the slew limit, so the second round has work.
+
+Most of the round is work that earlier stages could do: the port buffers are first made here, and the 390 members outside their stripe are left by the legalization of the global-route stage's repair ("cells outside their region after legalization: 390" in ``global_route_timing.txt``). Each costs rerouted nets and a whole-block pass of the detailed router.
+
+eco-9t: the ECO trial on drt-9
+------------------------------
+
+The same ECO script ran on drt-9 at 5 threads beside run 10's first stages, to see whether the stage works on the new tree and floorplan before run 10 reached it. Its report equals eco-10's line for line. It took 67 min 35 s at 5 threads with a peak of 26.6 GB.
+
+The grid before the hot-spot straps
+-----------------------------------
+
+The before grid was to be routed from run 10's floorplan (``make route PDN_HOT_SPOTS=0``, 5 threads, in a build folder of its own). Its stages up to the tree repair ran as in run 10, but the global-route stage stopped in its first repair round with ``EST-0104`` (inconsistent parasitics state). Four runs of that stage on the same tree database narrowed it down without removing it:
+
+=====  ==========================================================================  ==========================================
+Try    Change                                                                      Outcome
+=====  ==========================================================================  ==========================================
+1      none (c8c869e), 5 threads                                                   stopped; the setup repair had removed one buffer
+2      setup repair with ``-skip_buffer_removal``, 5 threads                       stopped at the same call
+3      as 2, 4 threads, each later command of the round caught and reported        the bulk hold repair passes; ``repair_timing -hold`` stops, and every later estimate
+4      as 3, the six delay cells that the trim steps down swapped on placement     stopped in ``repair_timing -hold``
+       parasitics, by ``swapMaster``, and the incremental route ended and begun
+       again before the hold repair
+=====  ==========================================================================  ==========================================
+
+The one difference seen against run 10's global route is that on the before grid ``hold_fix_trim`` steps six chain cells down (262 chains in the round), where run 10 stepped none; every try that reached it stopped in the resizer's hold repair that follows. The cause inside the resizer was not found, and the stage was left as run 10 ran it, so the before grid has no routed database. Its drop figures are still the estimates of ``ir_grid.rst``, with the before grid swapped into run 7's ECO database.
