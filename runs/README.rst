@@ -51,6 +51,16 @@ cts-9      6        clock tree          -35.2      -70.1        -55.1   \-      
 hold-9     6        hold repair         -32.4      -64.6        +4.0    \-        \-     19,456 (synth)
 grt-9      6        global route        +2.6       0            +10.0   0         \-     19,456 (synth)
 drt-9      6        detailed route      -10.6      -17.1        +3.0    \-        0      19,456 (synth)
+synth-10   6        synthesis           \-         \-           \-      \-        \-     19,456
+place-10   6        global placement    -144.5     -526.9       \-      \-        \-     19,456 (synth)
+dpl-10     6        detailed placement  +5.2       0            \-      \-        \-     19,456 (synth)
+cts-10     6        clock tree          -35.2      -70.1        -55.1   \-        \-     19,456 (synth)
+hold-10    6        hold repair         -32.4      -64.6        +4.0    \-        \-     19,456 (synth)
+grt-10     6        global route        +2.6       0            +10.0   0         \-     19,456 (synth)
+drt-10     6        detailed route      -10.6      -17.1        +3.0    \-        0      19,456 (synth)
+eco-9t     6        ECO, first round    +22.8      0            +0.6    0         0      19,456 (synth)
+eco-10     6        ECO, first round    +22.8      0            +0.6    0         0      19,456 (synth)
+eco2-10    6        ECO, second round   +22.8      0            +10.0   0         0      19,456 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -94,4 +104,6 @@ eco-7 is the first ECO round of commit eadd8b1 on drt-7: 76 port buffers, 519 st
 eco2-7 is the second ECO round on eco-7, run beside the sign-off groups and stopped in its second route pass at the session's end; its DRC figure is the router's own count after its first pass, and it left no database (``route7.rst``).
 
 synth-9 to grt-9 are ``make route`` of the flow as committed in 458ed04 (the stages ran from a work tree whose Makefile was that of 77fc19d, which differs only in reporting) on the RTL with the two changes after freeze, the floorplan that gives every site to a region, placement without the timing iteration, the scan stitch along the clock tree, the designed clock tree and repair on the global routes, recorded in ``route9.rst``. The tree meets skew at both corners on placement parasitics (79.8 ps at SS, 73.7 ps at FF) and misses insertion (473.5 ps). grt-9 meets setup and hold at both corners on the global routes with no slew miss; hold figures are at FF. drt-9 routed clean in five passes and 58 min at 10 threads (peak 22.1 GB; drt-7 took 2 h 10 min and 44.6 GB at 12); after extraction hold meets at both corners, setup misses by 10.6 ps into bank 0's write inputs, and 191 pins exceed the slew limit.
+
+synth-10 to eco2-10 are run 10, ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`` from an empty build folder at commit c8c869e (``route10.rst``). Its reports equal run 9's line for line through the detailed route. eco-9t is the same first ECO round on drt-9 at 5 threads, a trial ahead of run 10's, with the same report. The first round put buffers at 83 ports, set 390 stripe members back, added 111 hold cells and 56 drive buffers, and rerouted 1,603 nets; the second added 16 hold cells and rerouted 103 nets. After the second round and extraction, setup is +22.8 ps at SS, hold +10.0 ps at FF and +23.4 ps at SS, with no slew or capacitance miss in the flow's own report. The stages to the final database took 3 h 30 min, with a peak of 28.6 GB in the ECO rounds.
 

@@ -27,9 +27,11 @@ detail_route       61 min 36 s  24.7 GB
 eco_boundary       48 s         0.9 GB
 eco                41 min 47 s  28.6 GB
 eco2_boundary      44 s         0.9 GB
+eco2               38 min 31 s  28.6 GB
+final              1 min 53 s   3.5 GB
 =================  ===========  ===========
 
-The stages through detailed routing took 2 h 6 min. The peak of the whole run so far is the ECO's 28.6 GB, against 47.8 GB in run 7's ECO.
+The stages through detailed routing took 2 h 6 min, and the stages to the final database 3 h 30 min. The peak of the flow is the ECO rounds' 28.6 GB, against 47.8 GB in run 7's ECO.
 
 drt-10: detailed route
 ----------------------
@@ -53,6 +55,18 @@ The round (``eco.txt``) put a buffer at 83 ports, set 390 stripe members back in
     worst clock-pin slew at SS or FF 93.7 ps, at u_loader.gen_line[2].gen_column[4].pair_value[15]_reg/CLK
 
 Hold at FF is within the flow's 10 ps margin and 22 pins still exceed the slew limit, so the second round has work.
+
+eco2-10: the second ECO round
+-----------------------------
+
+On the first round's extracted parasitics the second round (``eco2.txt``) added 16 hold cells on the 16 endpoints within 10 ps at SS or FF and repaired the 22 slew misses (22 new cells in all), set nothing back and split no leaf. It rerouted 103 nets, 62 of them for pins on a routing-grid line, clean after three passes (318, 12 and 0 violations). After extraction::
+
+    ss: setup wns 22.8 ps, tns 0.0 ps, hold wns 23.4 ps, tns 0.0 ps
+    ff: setup wns 277.5 ps, tns 0.0 ps, hold wns 10.0 ps, tns 0.0 ps
+    max slew violations 0, max capacitance 0
+    worst clock-pin slew at SS or FF 93.7 ps, at u_loader.gen_line[2].gen_column[4].pair_value[15]_reg/CLK
+
+Both rounds together changed 272 cells and took 80 minutes, most of it two whole-block passes of the detailed router (about 17 minutes each) and two extractions. The final stage wrote ``final.odb``, the netlist and the GDS in 1 min 53 s.
 
 Most of the round is work that earlier stages could do: the port buffers are first made here, and the 390 members outside their stripe are left by the legalization of the global-route stage's repair ("cells outside their region after legalization: 390" in ``global_route_timing.txt``). Each costs rerouted nets and a whole-block pass of the detailed router.
 
