@@ -66,7 +66,7 @@ On the first round's extracted parasitics the second round (``eco2.txt``) added 
     max slew violations 0, max capacitance 0
     worst clock-pin slew at SS or FF 93.7 ps, at u_loader.gen_line[2].gen_column[4].pair_value[15]_reg/CLK
 
-Both rounds together changed 272 cells and took 80 minutes, most of it two whole-block passes of the detailed router (about 17 minutes each) and two extractions. The final stage wrote ``final.odb``, the netlist and the GDS in 1 min 53 s.
+Both rounds together added 272 cells, resized three and took 80 minutes. In the first round the detailed router took 20 minutes: 5 for pin access and two passes over the whole block of 10 and 8.5 minutes, although 1,603 of 152,498 nets had lost their wires. The final stage wrote ``final.odb``, the netlist and the GDS in 1 min 53 s.
 
 Most of the round is work that earlier stages could do: the port buffers are first made here, and the 390 members outside their stripe are left by the legalization of the global-route stage's repair ("cells outside their region after legalization: 390" in ``global_route_timing.txt``). Each costs rerouted nets and a whole-block pass of the detailed router.
 
