@@ -3,7 +3,7 @@ Chattahoochee-PEA integration notes
 
 ``pea`` is a flat ASAP7 hard block of 303.102 x 202.770 um with a notch of 100.332 x 50.220 um at its northeast corner, kept free for the sensor tier's TSV landing field. It has 322 signal pins on its west and south edges, routes its signals on M2 to M7, and carries its supply on M8 and M9 meshes fed from its own VDD and VSS bumps. The core runs on ``core_clk`` (900 MHz at SS) and the AHB-Lite slave on ``hclk`` (400 MHz), which are asynchronous. The ports, the protocols and the register map are given in the interface reference (Ports, Streams, AHB-Lite slave), and the function in the specification.
 
-The figures on this page come from the views that ``make handoff`` wrote from the final database of eco-7, the first ECO round of the second routing series (runs, Routing, second series). That database is not signed off (see What is open), and the final run regenerates the views and these figures.
+The figures on this page come from the views that ``make handoff`` wrote from the final database of run 10, which is ``make signoff`` from an empty build folder at commit c8c869e, after its two ECO rounds eco-10 and eco2-10 (runs, Run 10). After extraction the flow's own report gives setup slack of +22.8 ps at SS, hold slack of +10.0 ps at FF and +23.4 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 10. A figure below that comes from an earlier database names it.
 
 Views
 -----
@@ -23,7 +23,7 @@ File                                    Committed   Content
 ``pea_func.sdc``, ``pea_shift.sdc``     no          the SDC of each mode, as signed off
 ======================================  ==========  ===========================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On eco-7's database ``make handoff`` took 22 minutes with two threads, at most 4.2 GB in one session, most of it in the six model sessions. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
+ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 10's final database ``make handoff`` took about 19 minutes at 10 threads, of which about 17 went to the six model sessions. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded and the parasitics read, by ``write_timing_model``. With several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the parent. The models are written from a run-time copy of the mode's SDC in which the clock ports have no driving cell, since ``write_timing_model`` counts the clock port's driving cell into every arc. Every arc therefore starts at the clock pin itself, and the parent's own clock driver adds to it.
 
@@ -50,14 +50,14 @@ The signal pins lie on the west and south edges on routing tracks, alternating b
 ===============================================================  ======  ===================  ======
 Ports                                                            Edge    Along the edge (um)  Layers
 ===============================================================  ======  ===================  ======
-``pix_valid``, ``pix_last``, ``pix_ready``, ``pix_data[127:0]``  west    21.7 to 181.0        M4, M6
+``pix_valid``, ``pix_last``, ``pix_ready``, ``pix_data[127:0]``  west    69.9 to 133.1        M4, M6
 ``hclk``, ``hresetn``, ``ahb_*``, ``irq``                        south   106.7 to 136.4       M5, M7
-``core_clk``, ``core_rst_n``, ``scan_en``                        south   136.9 to 138.7       M5, M7
+``core_clk``, ``core_rst_n``, ``scan_en``                        south   137.0 to 138.7       M5, M7
 ``scan_in[15:0]``, ``scan_out[15:0]``                            south   139.5 to 166.1       M5, M7
 ``res_valid``, ``res_last``, ``res_ready``, ``res_data[63:0]``   south   166.8 to 196.3       M5, M7
 ===============================================================  ======  ===================  ======
 
-The west edge carries 131 pins (66 on M4, 65 on M6) and the south edge 191 (97 on M5, 94 on M7). ``core_clk`` is on M5 at x = 136.944 and ``hclk`` on M5 at x = 106.704. Every output is driven by a register through a port buffer, and every input meets one buffer or register before any logic.
+The west edge carries 131 pins (66 on M4, 65 on M6) and the south edge 191 (97 on M5, 94 on M7). ``core_clk`` is on M5 centred at x = 136.956 and ``hclk`` on M5 centred at x = 106.716. Every output is driven by a register through a port buffer, and every input meets one buffer or register before any logic.
 
 Supply
 ------
@@ -76,7 +76,9 @@ Left out           (226.551, 176.385) and (276.551, 176.385), over the notch
 IR-drop budget
 --------------
 
-The block is signed off for static drop against 3% of the supply per rail at 1.25 times the power-virus power, with ideal sources at the four strap crossings of each bump landing (``signoff/pea.bumps.toml``). The power-virus load keeps every PE switching, five of the six row banks reading and the last written every cycle (specification, Power-virus program).
+The block's sign-off checks static drop against 3% of the supply per rail at 1.25 times the power-virus power, with ideal sources at the four strap crossings of each bump landing (``signoff/pea.bumps.toml``). The power-virus load keeps every PE switching, five of the six row banks reading and the last written every cycle (specification, Power-virus program).
+
+The table gives the figures of the sign-off run signoff-6z2 on eco-6z2, an earlier database whose floorplan and power grid came before run 9's rework and had no hot-spot straps. Run 10's own figures come from its sign-off and are given in its run record (runs, Run 10), and they replace these.
 
 =========  =============  ============  ===================  =====================
 Corner     Virus power    Drop, VDD     Drop, VSS            Run
@@ -85,7 +87,7 @@ SS         92.9 mW        1.81%         1.79%                signoff-6z2 on eco-
 FF         110.5 mW       1.51%         1.69%                signoff-6z2 on eco-6z2
 =========  =============  ============  ===================  =====================
 
-At 1.25 times that power the drop is 2.26% (VDD) and 2.24% (VSS) at SS, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.74 points of VDD and 0.76 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power. The figures were measured on eco-6z2, whose grid and bumps eco-7 keeps; they have not been measured again on eco-7.
+At 1.25 times that power the drop is 2.26% (VDD) and 2.24% (VSS) at SS, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.74 points of VDD and 0.76 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power. With run 10's drop figures the parent's share is worked out the same way.
 
 Clocks
 ------
@@ -110,25 +112,25 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own sign-off. ``
 Clock arrival at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for eco-7.
+The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 10.
 
 ========  ======  ===========  =======  ===========  ========================  ========================
 Clock     Corner  Earliest     Mean     Latest       Model tree path, min      Model tree path, max
 ========  ======  ===========  =======  ===========  ========================  ========================
-core_clk  SS      359.3 ps     426.1    518.4        348.4                     529.8
-core_clk  TT      279.5        327.4    402.3        271.7                     410.8
-core_clk  FF      234.0        272.0    343.2        227.9                     351.2
-hclk      SS      112.8        114.3    119.2        107.7                     122.8
-hclk      TT      84.1         85.4     87.9         80.6                      90.8
-hclk      FF      68.2         69.4     71.5         65.6                      73.1
+core_clk  SS      257.9 ps     298.9    320.1        251.3                     329.2
+core_clk  TT      199.1        232.7    252.3        194.2                     260.6
+core_clk  FF      165.7        195.6    215.9        161.8                     223.5
+hclk      SS      56.7         61.3     64.0         53.2                      67.8
+hclk      TT      42.2         46.0     47.9         39.9                      50.4
+hclk      FF      34.6         38.0     40.0         32.7                      42.1
 ========  ======  ===========  =======  ===========  ========================  ========================
 
-core_clk reaches 24,136 registers and hclk 134 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The spread of about 160 ps at SS is the block's skew, which misses its limit of 80 ps (What is open).
+core_clk reaches 24,178 registers and hclk 134 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 62.2 ps at SS, 53.2 ps at TT and 50.2 ps at FF, and the hclk ones 7.3 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 10's figure is given with its sign-off (runs, Run 10).
 
 What the parent must balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parent's registers that talk to the block must be clocked at the block's mean register arrival, that is, the parent's tree must deliver ``core_clk`` to the block's pin the mean arrival earlier than to those registers (426 ps at SS, 272 ps at FF), and ``hclk`` 114 ps and 69 ps earlier. Timed with propagated clocks, the models' arcs already hold the tree inside, so the parent's slack is right whatever its tree does. Timed with ideal clocks, OpenSTA takes the model's clock tree path off its arcs, as if the registers sat at the pin. A parent that builds its tree with OpenROAD can read the tree paths from the models (``clock_tree_synthesis -insertion_delay``). The ``_clocks.sdc`` files give the mean arrival as ``set_clock_latency -source``: applied to a virtual clock for the outside registers, it times the models against the budgets above exactly as the block was signed off, which is how ``make check-views`` uses it.
+The parent's registers that talk to the block must be clocked at the block's mean register arrival, that is, the parent's tree must deliver ``core_clk`` to the block's pin the mean arrival earlier than to those registers (299 ps at SS, 196 ps at FF), and ``hclk`` 61 ps and 38 ps earlier. Timed with propagated clocks, the models' arcs already hold the tree inside, so the parent's slack is right whatever its tree does. Timed with ideal clocks, OpenSTA takes the model's clock tree path off its arcs, as if the registers sat at the pin. A parent that builds its tree with OpenROAD can read the tree paths from the models (``clock_tree_synthesis -insertion_delay``). The ``_clocks.sdc`` files give the mean arrival as ``set_clock_latency -source``: applied to a virtual clock for the outside registers, it times the models against the budgets above exactly as the block was signed off, which is how ``make check-views`` uses it.
 
 Resets
 ------
@@ -147,10 +149,13 @@ Scan
 =========  =================================================================================
 Item       Value
 =========  =================================================================================
-Chains     16, of 1,516 or 1,517 flip-flops (0.07% apart) on eco-7 (``make targets``)
+Chains     16, of 1,512 to 1,526 flip-flops (0.92% apart) in run 10, from the scan stitching
+           stage's report (``build/pea/reports/scan_stitch.txt``)
 Chain 0    starts with the 133 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
            lockup latch clocked by hclk (``scan_lockup_latch``), then core flip-flops
 Not in     the two stages of ``pea_reset_sync``
+Port wire  at most 50.9 um from ``scan_in`` to its chain's first flip-flop and 56.1 um from
+           the last flip-flop to ``scan_out``, in run 10
 Budgets    2.0 ns in and out at 10 ns against core_clk, minimum 0
 =========  =================================================================================
 
@@ -174,28 +179,27 @@ Checking the views
 
 ``make check-views`` loads each committed view once. The abstract is read in OpenROAD with the ASAP7 technology LEF: it must hold macro ``pea`` of class BLOCK, every signal pin on M4 to M7 on its own edge, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9 and a free notch. Each timing model is read in OpenSTA, linked under a one-instance wrapper, and timed against the budgets above with the outside registers on virtual clocks at the mean arrival of its ``_clocks.sdc``: every budgeted port needs a setup and a hold path. The pins of every model must equal the abstract's, by name and direction. With ``VIEWS_FAULT=lef`` the abstract loses pin ``pix_valid``, and with ``VIEWS_FAULT=liberty`` the SS func model is cut in half; the check must then fail.
 
-The worst port slack of the models of eco-7, from that check:
+The worst port slack of the models of run 10, from that check:
 
 ================  ===========================  =========================
 Model             Worst setup slack            Worst hold slack
 ================  ===========================  =========================
-pea_func_SS.lib   128.5 ps at ``pix_valid``    60.0 ps at ``hresetn``
-pea_func_TT.lib   252.1 ps at ``res_ready``    39.8 ps at ``hresetn``
-pea_func_FF.lib   314.1 ps at ``res_ready``    24.2 ps at ``hresetn``
-pea_shift_SS.lib  7591.9 ps at ``scan_in[8]``  40.8 ps at ``scan_in[3]``
-pea_shift_TT.lib  7681.3 ps at ``scan_in[8]``  25.7 ps at ``scan_in[3]``
-pea_shift_FF.lib  7730.7 ps at ``scan_in[8]``  14.6 ps at ``scan_in[3]``
+pea_func_SS.lib   149.6 ps at ``res_ready``    52.7 ps at ``hresetn``
+pea_func_TT.lib   252.1 ps at ``res_ready``    31.9 ps at ``hresetn``
+pea_func_FF.lib   308.1 ps at ``res_ready``    21.5 ps at ``hresetn``
+pea_shift_SS.lib  7674.0 ps at ``scan_in[0]``  68.2 ps at ``scan_in[6]``
+pea_shift_TT.lib  7742.4 ps at ``scan_in[0]``  47.9 ps at ``scan_in[6]``
+pea_shift_FF.lib  7779.0 ps at ``scan_in[0]``  36.3 ps at ``scan_in[6]``
 ================  ===========================  =========================
 
-In func no port path misses, as in the block's own sign-off. In shift the figures disagree with it: sign-off's run signoff-7p on the same database reads a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where the model gives +25.7 ps and +14.6 ps. The cause has not been traced (see What is open).
+No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 10's models have not yet been compared with its sign-off (What is open).
 
 What is open
 ------------
 
-- The views come from eco-7, which misses setup by 11.1 ps at SS inside row 5 and hold by 13.8 ps at FF in func and 23.2 ps in shift, with 89 pins over the slew limit at SS (runs, Routing, second series). The final run regenerates the views; until it is signed off, they describe a block that is not.
-- Clock skew (about 160 ps of register spread at SS) and insertion miss their limits, so a parent that balances to the mean arrival still sees the spread in its hold and setup at the block's ports.
+- The views come from run 10's final database. Its sign-off result, including the clock skew and insertion against the specification's limits, is given in its run record (runs, Run 10) and is not repeated here.
 - In shift, OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the shift models are written with ``scan_en`` held at 1 on the scan flip-flops' select pins alone and the clock gates left free. The signed-off shift SDC holds the port itself.
-- The shift models' hold slack at ``scan_in`` is 37 to 47 ps better than sign-off's flat figure on the same database (Checking the views). Until that is traced, a parent must take the scan inputs' hold from the block's sign-off (``pea:slack:hold/shift/*`` in ``signoff/pending``) and not from the models.
+- On eco-7 the shift models' hold slack at ``scan_in`` was 37 to 47 ps better than sign-off's flat figure on the same database (Checking the views). Until the cause is traced, a parent must take the scan inputs' hold from the block's sign-off and not from the models.
 - The abstract has no antenna figures on its pins. A parent net that reaches a pin on a long wire must be checked for antennas on the merged layout.
-- The IR-drop figures are those of eco-6z2 and have not been measured on eco-7.
+- The IR-drop figures on this page are those of eco-6z2, on the floorplan and grid before run 9's rework, and are to be replaced by run 10's.
 - The SRAM views are typical only, as above.
