@@ -92,3 +92,30 @@ Try    Change                                                                   
 =====  ==========================================================================  ==========================================
 
 The one difference seen against run 10's global route is that on the before grid ``hold_fix_trim`` steps six chain cells down (262 chains in the round), where run 10 stepped none; every try that reached it stopped in the resizer's hold repair that follows. The cause inside the resizer was not found, and the stage was left as run 10 ran it, so the before grid has no routed database. Its drop figures are still the estimates of ``ir_grid.rst``, with the before grid swapped into run 7's ECO database.
+
+Targets on the final database
+-----------------------------
+
+``scripts/targets.sh`` ran inside ``make signoff`` on run 10's ``final.odb`` with its extraction (``targets`` step, ended 21:32):
+
+==============================  ==================  ===============  ======
+Figure                          Run 10 final        Limit            Status
+==============================  ==================  ===============  ======
+Skew at SS                      68.6 ps             80 ps            met
+Skew at FF                      57.0 ps             80 ps            met
+Insertion at SS, latest         357.2 ps            350 ps           missed
+Insertion at SS, earliest/mean  288.5 / 334.7 ps    \-               \-
+Insertion at FF, latest         239.9 ps            \-               \-
+SLVT share                      20.41%              28%              met
+Stripe utilization              52.73% to 53.84%    49% to 61%       met
+Core utilization                58.71%              51% to 64%       met
+Scan chains                     16 of 16, 0.92%     5%               met
+Pins off their edge             0                   0                met
+==============================  ==================  ===============  ======
+
+Skew fell from 79.8 ps after the tree (cts-9) and 73.5 ps on the global routes to 68.6 ps on the extracted final database, and insertion from 473.5 and 404.4 ps to 357.2 ps. Skew at FF and the stripes now meet their limits on a routed database for the first time. Insertion misses by 7.2 ps. The step itself ends in ``TARGETS FAIL`` on that miss, as it must.
+
+cts-10q: a tree of four-way nodes
+---------------------------------
+
+Below each tap the tree bisects four times, so a flip-flop's clock passes the tap, three node levels, the tile driver and its leaf driver, each a BUFx16f or larger that drives two loads at 24 to 52 ps a stage at SS (the latest paths of eco2-10). A trial of the tree stage on dpl-10 at 2 threads replaced the binary nodes by four-way ones placed at the centroid of their four children, so the tap drives four nodes and each node four tiles, two stages fewer. Sizing brought the tiles to 364.8 ps at the leaf drivers and the leaf drivers to 415.7 ps at the flip-flops (run 10: 393.3 and 441.6 ps). ``scripts/targets.sh`` on its tree database read 444.6 ps of insertion at SS against cts-9's 473.5 ps, but 86.2 ps of skew against 79.8 ps: a centroid does not match the four children's wire lengths as the binary node's balance point does. The change was not committed. A four-way node placed for equal arrival at its children, rather than at their centroid, is the next step for insertion.
