@@ -119,3 +119,40 @@ cts-10q: a tree of four-way nodes
 ---------------------------------
 
 Below each tap the tree bisects four times, so a flip-flop's clock passes the tap, three node levels, the tile driver and its leaf driver, each a BUFx16f or larger that drives two loads at 24 to 52 ps a stage at SS (the latest paths of eco2-10). A trial of the tree stage on dpl-10 at 2 threads replaced the binary nodes by four-way ones placed at the centroid of their four children, so the tap drives four nodes and each node four tiles, two stages fewer. Sizing brought the tiles to 364.8 ps at the leaf drivers and the leaf drivers to 415.7 ps at the flip-flops (run 10: 393.3 and 441.6 ps). ``scripts/targets.sh`` on its tree database read 444.6 ps of insertion at SS against cts-9's 473.5 ps, but 86.2 ps of skew against 79.8 ps: a centroid does not match the four children's wire lengths as the binary node's balance point does. The change was not committed. A four-way node placed for equal arrival at its children, rather than at their centroid, is the next step for insertion.
+
+signoff-10: the sign-off of run 10
+----------------------------------
+
+``scripts/signoff.sh`` built the hand-off views (19 min), then ran ``signoff run signoff/pea.toml --record`` from 21:10 to 23:08, with the IR runs at SS and FF, the scan flushes, the targets, the four-state simulation and the pictures beside it. ``make signoff`` took 5 h 47 min 46 s from the empty build folder, with a peak of 28.6 GB. The command's line per check is in ``run10/signoff_summary.txt``, and its figures in ``signoff.csv``. Its verdict::
+
+    SIGNOFF FAIL pea (not signed off): 25 passed; failed: slack, electrical, rebuilt; open: clocks; not applicable: lock, frozen, antenna, levels, record
+
+- ``slack`` and ``electrical`` failed only on their pending rows: every setup, hold and slew item passed, and the command asked for the rows ``pea:slack:hold/func/*``, ``pea:slack:hold/shift/*``, ``pea:slack:setup/func/SS`` and ``pea:electrical:slew/*`` to be removed. They are removed since.
+- ``rebuilt`` failed on all 13 views, since the committed views at c8c869e were eco-7's. Run 10's views are committed since, and ``signoff run --only rebuilt`` on run 10's build passes 13 of 13.
+- ``clocks`` is open on its pending row: the clock-pin slew at TT is 70.2 ps at ``u_loader.gen_line[2].gen_column[4].pair_value[15]_reg/CLK``, 13 of 24,312 pins over 60 ps, in both modes.
+- ``lock`` was not applicable because the run's work tree lay outside the project's folder, where the locked limits are not found. The run compared nothing with them.
+
+Slack from the command's timing reports (worst of every path group):
+
+=====  ======  ============  ============
+Mode   Corner  Setup         Hold
+=====  ======  ============  ============
+func   SS      +22.8 ps      +23.4 ps
+func   TT      +210.3 ps     +16.6 ps
+func   FF      +274.7 ps     +10.0 ps
+shift  SS      +4,884.9 ps   +23.4 ps
+shift  TT      +4,909.4 ps   +14.9 ps
+shift  FF      +4,923.5 ps   +9.5 ps
+=====  ======  ============  ============
+
+Static IR drop under the power-virus load, against 2.4% at that load:
+
+======  ========  ================================================  ================================================
+Corner  Power     VDD                                               VSS
+======  ========  ================================================  ================================================
+TT      86.0 mW   1.55% (10.9 mV) at wire2960 (30.94, 71.01)        1.38% (9.66 mV) at bank 0 (42.24, 101.33)
+SS      83.5 mW   1.72% (10.8 mV) at bank 0 (42.24, 101.33)         1.67% (10.5 mV) at bank 0 (42.24, 101.33)
+FF      95.6 mW   1.57% (12.1 mV) at wire2960 (30.94, 71.01)        1.26% (9.74 mV) at clkbuf_leaf_row0_48 (32.40, 142.56)
+======  ========  ================================================  ================================================
+
+The worst drop lies at bank 0 and in the column west of it, where the estimate of ``ir_grid.rst`` had put it once the hot-spot straps relieved the two columns. The maps at TT are ``run10/ir_tt_VDD.png`` and ``run10/ir_tt_VSS.png`` (``make ir-maps`` on the command's own run). Of the project's own steps, eight of ten passed: the hand-off, the scan flush and its fault, the four-state simulation, the IR runs at SS and FF, the IR maps and the pictures. The command and the targets failed, the targets on the insertion miss.

@@ -4,7 +4,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 ![Signal routing M2 to M7 of run 10's final database (make gds-picture's script at 900 px)](runs/run10/final_signal.png)
 
-The design is **not signed off**. Run 10 (`runs/route10.rst`) is `make signoff SIGNOFF_RECORD=1` from an empty build folder at commit c8c869e, with every stage at 10 threads: 3 h 30 min to the final database with a peak of 28.6 GB, then the hand-off views and the whole sign-off. On its final database sign-off passes setup, hold and signal slew in both modes at SS, TT and FF, and drc, lvs, the function checks and the IR drop at every corner. Skew and the stripe band meet their limits. Clock insertion misses 350 ps by 7.2 ps, and the clock-pin slew at TT misses 60 ps on 13 pins of the loader. Its sign-off run (signoff-10) fails `rebuilt`, since the committed views at c8c869e were still eco-7's, and `slack` and `electrical` on seven pending rows that no longer had a miss under them; both are corrected in the repository since. `clocks` stands open on the clock-pin slew.
+The design is **not signed off**. Run 10 (`runs/route10.rst`) is `make signoff SIGNOFF_RECORD=1` from an empty build folder at commit c8c869e, with every stage at 10 threads: 3 h 30 min to the final database with a peak of 28.6 GB, then the hand-off views and the whole sign-off. On its final database sign-off passes setup, hold and signal slew in both modes at SS, TT and FF, and drc, lvs, the function checks and the IR drop at every corner. Skew and the stripe band meet their limits. Clock insertion misses 350 ps by 7.2 ps, and the clock-pin slew at TT misses 60 ps on 13 pins of the loader. `make signoff` took 5 h 47 min in all. Its sign-off run (signoff-10) ends in SIGNOFF FAIL with 25 checks passed: `rebuilt` fails since the committed views at c8c869e were still eco-7's, and `slack` and `electrical` fail only on pending rows that no longer had a miss under them. Both are corrected in the repository since. `clocks` stands open on the clock-pin slew.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test. Two changes since freeze, each with its reason, are listed in the specification (RTL freeze).
 
