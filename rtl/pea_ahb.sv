@@ -165,18 +165,14 @@ module pea_ahb (
   end
 
   // request toggle and held fields, left alone by a host reset while the core runs
+  // The toggle and the held fields share one clock gate, whose enable latch is the only place where the
+  // asynchronous assertion of hresetn meets this group: at each edge all of them load, or none does.
+  // What they load is chosen by the synchronized core-ready bit, a register: the next access while the
+  // core is ready (launch needs ready), a clear while it is not (held_reset needs !ready).
   logic held_reset;
   logic held_clk;
 
   assign held_reset = !hresetn && !ready;
-
-  always_ff @(posedge hclk) begin
-    if (held_reset) begin
-      req_toggle <= 1'b0;
-    end else if (launch) begin
-      req_toggle <= !req_toggle;
-    end
-  end
 
   pea_clock_gate u_held_gate (
     .clk        (hclk),
@@ -186,11 +182,13 @@ module pea_ahb (
   );
 
   always_ff @(posedge held_clk) begin
-    if (held_reset) begin
+    if (!ready) begin
+      req_toggle <= 1'b0;
       req_addr <= 10'd0;
       req_write <= 1'b0;
       req_wdata <= 32'd0;
     end else begin
+      req_toggle <= !req_toggle;
       req_addr <= phase_addr;
       req_write <= phase_write;
       req_wdata <= first ? hwdata : write_data;

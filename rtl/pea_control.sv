@@ -358,31 +358,31 @@ module pea_control #(
     end
   end
 
-  // response, which in reset follows the request with ERROR so that no request is left unanswered
+  // response: ack_toggle, resp_error and resp_rdata share one clock gate, whose enable latch is the only
+  // place where the asynchronous assertion of the core reset meets this group, so at each edge all of
+  // them load or none does. What they load is chosen by registers alone: an answer, else in reset the
+  // acknowledge follows the synchronized request, and a request seen there is answered with ERROR. The
+  // held response changes only in a cycle in which the acknowledge toggles.
   logic response_clk;
 
   pea_clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (answer || (!rst_n && request_new)),
+    .enable     (answer || !rst_n),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (!rst_n) begin
-      resp_rdata <= 32'd0;
-    end else begin
-      resp_rdata <= answer_data;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack_toggle <= request_level;
-      resp_error <= 1'b1;
-    end else if (answer) begin
+    if (answer) begin
       ack_toggle <= !ack_toggle;
       resp_error <= refused;
+      resp_rdata <= answer_data;
+    end else begin
+      ack_toggle <= request_level;
+      if (request_new) begin
+        resp_error <= 1'b1;
+        resp_rdata <= 32'd0;
+      end
     end
   end
 
