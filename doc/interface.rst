@@ -93,7 +93,7 @@ Offset       Name             Access  Fields
 0x400-0x7FC  ``PROGRAM``      RW      program store word ``(offset - 0x400) / 4``, while halted
 ===========  ===============  ======  =============================================================
 
-``LOADER_BUSY`` is high from the first beat of a row until its last word is written. ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, after the synchronizer delay. Writing 1 to ``IRQ_STATUS.FRAME`` also clears ``STATUS.FRAME_ERROR`` and lets the loader resume.
+``LOADER_BUSY`` is high from the first beat of a row until its last word is written. After a framing error it falls once the complete groups are written, and stays low while the loader drops or holds. ``IRQ_STATUS`` bits are set by their events and cleared by writing 1. ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, after the synchronizer delay. Writing 1 to ``IRQ_STATUS.FRAME`` also clears ``STATUS.FRAME_ERROR`` and lets the loader resume.
 
 Interrupt events:
 
@@ -104,7 +104,9 @@ SIGNAL     a ``SIGNAL`` instruction is executed
 HALTED     a ``HALT`` instruction stops the program
 FRAME      a framing error is found
 FULL       the last free pass slot is taken
-LOADED     a load completes (every loader-owned bank loaded, loader idle)
+LOADED     a load completes (every loader-owned bank loaded, loader idle).
+           A bank under a release request is still loader-owned when its
+           row completes.
 =========  ===============================================================
 
 Error responses
@@ -159,7 +161,9 @@ core in one cycle (``IRQ_STATUS``, ``CTRL.ARM``,   write: an event in the same c
 Access in the first hclk cycle after ``hresetn``   Taken normally.
 rises
 Access in the first hclk cycle after               ERROR until core ready is seen, then normal.
-``core_rst_n`` rises
+``core_rst_n`` rises                               The core is ready at the third ``core_clk`` edge
+                                                   after the rise, and the hclk side sees it two hclk
+                                                   edges later.
 Beat in the first cycle after ``core_rst_n``       Not taken (``pix_ready`` low until a bank is granted).
 rises
 =================================================  =============================================================

@@ -98,11 +98,11 @@ Framing
 
 * sets the sticky framing error and its interrupt bit,
 * discards the incomplete group in the transpose buffer (words of complete groups are still written), so the bank is not marked loaded,
-* cancels a run-after-load that is armed,
-* drops beats up to and including the next beat with ``pix_last`` (for an early ``pix_last`` the drop ends with that same beat),
+* clears ``CTRL.ARM``, so an armed run after load does not start,
+* drops the beat that shows the error and every later beat up to and including the next beat with ``pix_last`` (for an early ``pix_last`` the drop ends with that same beat),
 * then holds ``pix_ready`` low until the host clears the error.
 
-Because ``pix_ready`` is registered, one more beat may be taken in the cycle after the beat that ends the drop. That beat is kept, not dropped, and becomes the first beat of the next row. A clear written while the drop is still running takes effect when the drop ends. After the error is cleared, the next beat is the first of a row, written into the lowest available bank (usually the bank whose row was cut).
+Because ``pix_ready`` is registered, one more beat may be taken in the cycle after the beat that ends the drop. That beat is kept, not dropped, and becomes the first beat of the next row. A clear written while the drop is still running clears ``STATUS.FRAME_ERROR`` and ``IRQ_STATUS.FRAME`` at once, and the loader resumes when the drop ends. After the error is cleared, the next beat is the first of a row, written into the lowest available bank (usually the bank whose row was cut).
 
 Refill mode
 ~~~~~~~~~~~
@@ -144,12 +144,12 @@ I      Issue register (cycle 0), broadcast to all rows.
 R      Row register (cycle 1), one per row.
 =====  ========================================================================
 
-Every sequencer instruction takes one issue slot. ``LOOP``, ``JUMP`` and ``HALT`` have one delay slot: the instruction after them is issued once before the new flow takes effect. The program store is read only by the fetch stage while the sequencer runs, and by the host only while it is halted.
+The program counter wraps from 255 to 0. Every sequencer instruction takes one issue slot. ``LOOP``, ``JUMP`` and ``HALT`` have one delay slot: the instruction after them is issued once before the new flow takes effect. The program store is read only by the fetch stage while the sequencer runs, and by the host only while it is halted.
 
 Hardware loops
 ~~~~~~~~~~~~~~
 
-The sequencer holds three loop levels. ``LOOP count, end`` at address *a* opens a loop whose body runs from ``a + 2`` to ``end`` inclusive, *count* times (0 runs it until the host halts). The body may be one instruction long. When the fetch address equals the end of the innermost loop, the loop either returns to its start or, after its last iteration, closes. If the next outer loop ends at the same address, it iterates or closes in the same cycle. Loop ends therefore cost no cycle. A program must not open a fourth level.
+The sequencer holds three loop levels. ``LOOP count, end`` at address *a* opens a loop whose body runs from ``a + 2`` to ``end`` inclusive, *count* times (0 runs it until the host halts). The body may be one instruction long. A ``SETAR`` or ``SETSTEP`` must not end a loop. When the fetch address equals the end of the innermost loop, the loop either returns to its start or, after its last iteration, closes. If the next outer loop ends at the same address, it iterates or closes in the same cycle. Loop ends therefore cost no cycle. A program must not open a fourth level.
 
 Each fetched instruction carries three loop facts to the decoder (the delay slot of a ``LOOP`` carries those of the enclosing loop): whether the outermost open loop (level 0) is in its first iteration, whether it is in its last iteration, and its iteration number (0, 1, 2, or 3 for any later iteration). Outside any loop, the first and last flags are both set and the iteration number is 0.
 
@@ -171,7 +171,7 @@ Collect sequence
 Start and halt
 ~~~~~~~~~~~~~~
 
-Writing ``COMMAND.START`` while halted starts the program at ``START_PC`` with no loop open. ``HALT`` stops fetching after its delay slot and sets the ``HALTED`` interrupt bit. A host halt request (``COMMAND.HALT``) takes effect at the next instruction boundary: instructions already fetched are discarded, a collect sequence in progress finishes first, and a ``COLLECT`` still waiting for a slot is abandoned. Neither kind of halt keeps the loop state, so a later start begins afresh. Address registers, steps and the candidate keep their values until changed.
+Writing ``COMMAND.START`` while halted starts the program at ``START_PC`` with no loop open. ``HALT`` stops fetching after its delay slot and sets the ``HALTED`` interrupt bit. RUNNING stays high until the delay-slot instruction has issued in full, and ``HALTED`` is set then (a ``COLLECT`` there issues all its steps, after waiting for a free slot). A host halt request (``COMMAND.HALT``) takes effect at the next instruction boundary: instructions already fetched are discarded, a collect sequence in progress finishes first, and a ``COLLECT`` still waiting for a slot is abandoned. Neither kind of halt keeps the loop state, so a later start begins afresh. Address registers, steps and the candidate keep their values until changed.
 
 Instruction set
 ---------------
@@ -195,7 +195,7 @@ Bits     Field     Meaning
 4:0      ``mod``   operation modifiers
 =======  ========  =========================================================
 
-Operand codes 0 to 23 select byte ``code mod 2`` (1 is the upper byte) of register-file word ``code div 2``. Codes 24 and 25 select the lower and upper byte of the operand register. Codes 26 to 31 read as zero. An operation that writes a byte writes the register-file byte named by ``a``. With ``a`` above 23 it writes nothing.
+Fields that an operation does not use are ignored. Operand codes 0 to 23 select byte ``code mod 2`` (1 is the upper byte) of register-file word ``code div 2``. Codes 24 and 25 select the lower and upper byte of the operand register. Codes 26 to 31 read as zero. An operation that writes a byte writes the register-file byte named by ``a``. With ``a`` above 23 it writes nothing.
 
 =====  ==========  ===========================================================================
 op     Name        Action in each PE
@@ -413,12 +413,12 @@ Host reset
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The request toggle and its held fields are cleared only while the core is also in reset.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The request toggle and its held fields are cleared only while the core-ready bit reads low, so only while the core is also in reset or has left it within the last two hclk edges. A toggle changed by that clear can reach a core that has just left reset as a read of CTRL, whose response is discarded.
 
 Crossing
 ~~~~~~~~
 
-Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. While in reset, the core's acknowledge level follows the synchronized request level and its held response reads ERROR, so it never answers a request it did not perform, and any request toggled just before the core entered reset completes with ERROR. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
+Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. While in reset, the core's acknowledge level follows the synchronized request level, and a request seen there is acknowledged with ERROR, so the core never answers a request it did not perform, and any request toggled just before the core entered reset completes with ERROR. The held response changes only together with the acknowledge toggle, in reset too. The request toggle and the held request fields are clocked through one clock gate, and the acknowledge toggle and the held response through another, so the asynchronous assertion of either reset meets each group only in its gate's enable latch. At each edge a whole group loads, or none of it does. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
 
 Clock tree
 ~~~~~~~~~~
@@ -463,6 +463,13 @@ registered in each PE instead of once a row            register to the accumulat
                                                        fanout buffering (``runs/route7.rst``)
 The transpose buffer's pairs are separate registers    Sign-off's RTL-to-netlist check read the buffer as one memory
 in the generate loop, and the array is only wiring     with 64 write clocks, which it could not map, and stopped
+The request toggle is clocked through the held-field   A core reset set the held response to ERROR in every reset
+gate, and the acknowledge toggle and held response     cycle, also while the slave could be sampling the OKAY of an
+through the response gate                              acknowledge already toggled, and an ``hresetn`` assertion close
+                                                       to an hclk edge could toggle the request without loading its
+                                                       held fields, so the core performed the previous access again
+                                                       (the crossing test of ``tests/crossing`` fails on the RTL
+                                                       before the change)
 =====================================================  ================================================================
 
-Neither change alters a port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage.
+The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes only the outcome of an access that a reset meets: a core reset no longer turns an OKAY already acknowledged into ERROR, and an access that the core answers in the cycle in which its reset is asserted completes with OKAY.

@@ -384,6 +384,7 @@ class Loader:
         self.error = False
         self.dropping = False
         self.completing = set()
+        self.flags = collections.deque()
         self.first_beat = None
         self.last_beat = None
         self.last_word = None
@@ -439,6 +440,7 @@ class Loader:
         if self.count == ROW_BEATS:
             if not self.block.refill:
                 self.completing.add(self.bank)
+                self.flags.append((cycle + 1, self.bank))
             self.bank = None
             self.count = 0
 
@@ -458,6 +460,9 @@ class Loader:
 
     def commit(self, cycle):
         block = self.block
+        while self.flags and self.flags[0][0] == cycle:
+            _, row = self.flags.popleft()
+            block.loaded[row] = True
         while self.writes and self.writes[0][0] == cycle:
             _, row, word, data, row_end = self.writes.popleft()
             block.bank[row, word, :] = data
@@ -465,8 +470,6 @@ class Loader:
             self.last_word = cycle
             if row_end:
                 self.completing.discard(row)
-                if not block.refill:
-                    block.loaded[row] = True
 
     def decide(self):
         if self.error:
