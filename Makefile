@@ -200,7 +200,7 @@ SIGNOFF_CONFIG := signoff/pea.toml
 SIGNOFF_JOBS ?= 8
 SIGNOFF_RECORD ?= 0
 
-.PHONY: bench mutants coverage fourstate rows8 model-check cases early ci signoff
+.PHONY: bench mutants coverage fourstate crossing rows8 model-check cases early ci signoff
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_JOBS)
@@ -213,6 +213,9 @@ coverage:
 
 fourstate:
 	scripts/fourstate.sh
+
+crossing:
+	scripts/crossing.sh
 
 rows8:
 	scripts/rows8.sh

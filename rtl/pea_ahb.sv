@@ -97,8 +97,16 @@ module pea_ahb (
   logic        write_clk;
   logic [31:0] write_data;
 
+  // hresetn reaches the launch and the clear through one register, so that every copy of the held-field
+  // gate sees the same enable at an edge
+  logic host_run;
+
+  always_ff @(posedge hclk) begin
+    host_run <= hresetn;
+  end
+
   assign idle = req_toggle == ack_level;
-  assign launch = hresetn && state == WAIT && ready && idle;
+  assign launch = host_run && state == WAIT && ready && idle;
   assign answered = hresetn && state == BUSY && ready && idle;
 
   always_ff @(posedge hclk) begin
@@ -165,14 +173,13 @@ module pea_ahb (
   end
 
   // request toggle and held fields, left alone by a host reset while the core runs
-  // The toggle and the held fields share one clock gate, whose enable latch is the only place where the
-  // asynchronous assertion of hresetn meets this group: at each edge all of them load, or none does.
-  // What they load is chosen by the synchronized core-ready bit, a register: the next access while the
-  // core is ready (launch needs ready), a clear while it is not (held_reset needs !ready).
+  // The toggle and the held fields share one clock gate whose enable and data come from registers alone.
+  // The synchronized core-ready bit chooses what they load: the next access while the core is ready
+  // (launch needs it), a clear while it is not (held_reset needs it low).
   logic held_reset;
   logic held_clk;
 
-  assign held_reset = !hresetn && !ready;
+  assign held_reset = !host_run && !ready;
 
   pea_clock_gate u_held_gate (
     .clk        (hclk),

@@ -63,12 +63,33 @@ module pea_control #(
   localparam logic [2:0] REG_COMMAND = 3'd7;
 
   localparam int FRAME = 2;
+  localparam logic [4:0] SETTLE_CYCLES = 5'd16;
+
+  // crossing reset
+  // The crossing takes the reset through one register, so that every copy of its clock gates sees the
+  // same value at an edge. After release it answers with ERROR for SETTLE_CYCLES more cycles, which
+  // covers any request launched against a core-ready bit that the hclk side still read high, and only
+  // then sets the core-ready flag.
+  logic [4:0] settle_count;
+  logic       crossing_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 5'd0;
+    end else if (settle_count != SETTLE_CYCLES) begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crossing_run <= rst_n && settle_count == SETTLE_CYCLES;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_ready <= 1'b0;
     end else begin
-      core_ready <= 1'b1;
+      core_ready <= crossing_run;
     end
   end
 
@@ -89,7 +110,7 @@ module pea_control #(
   );
 
   assign request_new = request_level != ack_toggle;
-  assign capture = rst_n && state == IDLE && request_new;
+  assign capture = crossing_run && state == IDLE && request_new;
 
   // the held fields are stable once the synchronized toggle shows the request
   pea_clock_gate u_capture_gate (
@@ -139,7 +160,7 @@ module pea_control #(
       state <= IDLE;
     end else begin
       case (state)
-        IDLE: state <= request_new ? EXECUTE : IDLE;
+        IDLE: state <= crossing_run && request_new ? EXECUTE : IDLE;
         EXECUTE: state <= program_begin ? PROGRAM : IDLE;
         PROGRAM: state <= PROGRAM_WAIT;
         default: state <= program_ack ? IDLE : PROGRAM_WAIT;
@@ -358,31 +379,31 @@ module pea_control #(
     end
   end
 
-  // response: ack_toggle, resp_error and resp_rdata share one clock gate, whose enable latch is the only
-  // place where the asynchronous assertion of the core reset meets this group, so at each edge all of
-  // them load or none does. What they load is chosen by registers alone: an answer, else in reset the
-  // acknowledge follows the synchronized request, and a request seen there is answered with ERROR. The
-  // held response changes only in a cycle in which the acknowledge toggles.
+  // response
+  // ack_toggle, resp_error and resp_rdata share one clock gate whose enable and data come from registers
+  // alone, so every copy of the gate loads the whole group or none of it. Outside the crossing's run the
+  // acknowledge follows the synchronized request, and the held response changes only with a toggle that
+  // answers a new request, with ERROR.
   logic response_clk;
 
   pea_clock_gate u_response_gate (
     .clk        (clk),
-    .enable     (answer || !rst_n),
+    .enable     (answer || !crossing_run),
     .test_enable(scan_en),
     .gated_clk  (response_clk)
   );
 
   always_ff @(posedge response_clk) begin
-    if (answer) begin
-      ack_toggle <= !ack_toggle;
-      resp_error <= refused;
-      resp_rdata <= answer_data;
-    end else begin
+    if (!crossing_run) begin
       ack_toggle <= request_level;
       if (request_new) begin
         resp_error <= 1'b1;
         resp_rdata <= 32'd0;
       end
+    end else begin
+      ack_toggle <= !ack_toggle;
+      resp_error <= refused;
+      resp_rdata <= answer_data;
     end
   end
 

@@ -24,6 +24,7 @@ run() {
   run bench signoff run signoff/pea.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j "$half"
   run model make model-check
   run fourstate make fourstate
+  run crossing make crossing
 ) &
 
 # flow through global placement, then early sign-off on its database
@@ -37,7 +38,7 @@ wait
 passed=0
 failed=0
 failures=()
-for name in bench model fourstate flow early; do
+for name in bench model fourstate crossing flow early; do
   status=1
   seconds=0
   if [ -f "build/ci/$name.status" ]; then

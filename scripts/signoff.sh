@@ -48,6 +48,7 @@ side=${SIGNOFF_SIDE_JOBS:-2}
   wait
 ) &
 step fourstate scripts/fourstate.sh &
+step crossing scripts/crossing.sh &
 step gds-picture make gds-picture PEA_BUILD="$build" &
 wait
 # the IR maps of the command's own run (TT)
@@ -56,7 +57,7 @@ step ir-maps make ir-maps PEA_BUILD="$build" TARGETS_IR_DIR=build/signoff/pea/ir
 passed=0
 failed=0
 failures=()
-for name in handoff command scan-shift scan-shift-fault fourstate ir-ss ir-ff targets ir-maps gds-picture; do
+for name in handoff command scan-shift scan-shift-fault fourstate crossing ir-ss ir-ff targets ir-maps gds-picture; do
   echo "== $name"
   if [ "$(cat "$log_dir/$name.status" 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))

@@ -1,0 +1,442 @@
+`timescale 1ns/1ps
+
+module pea_crossing_tb;
+
+  localparam real CORE_PERIOD = 1.111;
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real SETTLE = 0.01;
+  localparam real RUN_LIMIT = 20000.0;
+
+  // the dut sees hresetn this much later than its held gate's enable does
+  localparam real HRESETN_SKEW = 0.030;
+
+  localparam logic [11:0] REG_START_PC = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h010;
+
+  localparam logic [2:0] SIZE_WORD = 3'd2;
+  localparam logic [1:0] SLAVE_WAIT = 2'd2;
+  localparam logic [1:0] SLAVE_BUSY = 2'd3;
+
+  localparam int OKAY = 0;
+  localparam int ERROR = 1;
+  localparam int ABANDONED = 2;
+
+  // ports
+  logic core_clk;
+  logic core_rst_n;
+  logic hclk;
+  logic host_reset_n;
+  wire hresetn;
+  logic ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0] ahb_htrans;
+  logic ahb_hwrite;
+  logic [2:0] ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  wire irq;
+  wire pix_ready;
+  wire res_valid;
+  wire [63:0] res_data;
+  wire res_last;
+  wire [15:0] scan_out;
+
+  assign #(HRESETN_SKEW) hresetn = host_reset_n;
+  assign ahb_hready = ahb_hreadyout;
+
+  pea dut (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .hclk         (hclk),
+    .hresetn      (hresetn),
+    .pix_valid    (1'b0),
+    .pix_data     (128'd0),
+    .pix_last     (1'b0),
+    .pix_ready    (pix_ready),
+    .res_valid    (res_valid),
+    .res_data     (res_data),
+    .res_last     (res_last),
+    .res_ready    (1'b1),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp    (ahb_hresp),
+    .ahb_hrdata   (ahb_hrdata),
+    .irq          (irq),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (scan_out)
+  );
+
+  // run state
+  string test_name;
+  int errors;
+  bit monitoring;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("CROSSING PASS %s", test_name);
+      $finish;
+    end else begin
+      $display("CROSSING FAIL %s: %0d failures", test_name, errors);
+      $fatal(1, "crossing test failed");
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("CROSSING FAIL %s: %s (%0.3f ns)", test_name, message, $realtime);
+    if (errors >= 20)
+      finish_run();
+  endfunction
+
+  function automatic void fatal(input string message);
+    fail(message);
+    finish_run();
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note %s: %s (%0.3f ns)", test_name, message, $realtime);
+  endfunction
+
+  initial begin
+    #(RUN_LIMIT);
+    fatal($sformatf("watchdog: run exceeds %0.0f ns", RUN_LIMIT));
+  end
+
+  // clocks
+  initial begin
+    int edges;
+    core_clk = 1'b0;
+    edges = 0;
+    forever begin
+      edges++;
+      #(edges * CORE_PERIOD / 2.0 - $realtime) core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.37;
+    forever begin
+      #(HCLK_PERIOD / 2.0) hclk = 1'b1;
+      #(HCLK_PERIOD / 2.0) hclk = 1'b0;
+    end
+  end
+
+  // held response, checked after every core_clk edge
+  logic response_seen;
+  logic ack_before;
+  logic error_before;
+  logic [31:0] rdata_before;
+
+  always @(posedge core_clk) begin
+    real edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (monitoring && response_seen) begin
+      if (dut.u_control.ack_toggle === ack_before
+          && (dut.u_control.resp_error !== error_before || dut.u_control.resp_rdata !== rdata_before))
+        fail($sformatf({"held response changed without an acknowledge toggle at the core_clk edge at %0.3f ns ",
+                        "(ack_toggle %b, resp_error %b to %b, resp_rdata %h to %h, core_rst_n %b, rst_n %b)"},
+                       edge_time, ack_before, error_before, dut.u_control.resp_error, rdata_before,
+                       dut.u_control.resp_rdata, core_rst_n, dut.rst_n));
+    end
+    ack_before = dut.u_control.ack_toggle;
+    error_before = dut.u_control.resp_error;
+    rdata_before = dut.u_control.resp_rdata;
+    response_seen = monitoring;
+  end
+
+  // request toggle against the held-field clock, checked after every hclk edge
+  bit held_loaded;
+  int launches;
+  logic request_seen;
+  logic toggle_before;
+
+  always @(posedge dut.u_ahb.held_clk) begin
+    held_loaded = 1'b1;
+    if (monitoring && dut.u_ahb.ready === 1'b1)
+      launches++;
+  end
+
+  always @(posedge hclk) begin
+    real edge_time;
+    edge_time = $realtime;
+    #(SETTLE);
+    if (monitoring && request_seen && dut.u_ahb.req_toggle !== toggle_before && !held_loaded)
+      fail($sformatf({"req_toggle changed at the hclk edge at %0.3f ns without a held load ",
+                      "(req_toggle %b to %b, req_addr %h, req_write %b, req_wdata %h)"},
+                     edge_time, toggle_before, dut.u_ahb.req_toggle, {dut.u_ahb.req_addr, 2'b00},
+                     dut.u_ahb.req_write, dut.u_ahb.req_wdata));
+    toggle_before = dut.u_ahb.req_toggle;
+    held_loaded = 1'b0;
+    request_seen = monitoring;
+  end
+
+  // captures and START_PC writes in the core
+  int captures;
+  int start_pc_writes;
+
+  // a capture beyond the held loads is reported once and not counted, so later captures pair up again
+  always @(posedge dut.u_control.capture_clk) begin
+    if (monitoring && captures >= launches)
+      fail($sformatf("core captured a request with no new held load (captures %0d, held loads %0d, addr %h, write %b)",
+                     captures, launches, {dut.u_control.req_addr, 2'b00}, dut.u_control.req_write));
+    else if (monitoring)
+      captures++;
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.u_control.write_start_pc === 1'b1 && dut.rst_n === 1'b1)
+      start_pc_writes++;
+  end
+
+  // AHB master, driving on falling hclk edges
+  task automatic ahb_idle_bus;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_haddr = 12'd0;
+    ahb_hwrite = 1'b0;
+    ahb_hsize = SIZE_WORD;
+  endtask
+
+  task automatic ahb_address(input logic write, input logic [11:0] address);
+    int waits;
+    @(negedge hclk);
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = SIZE_WORD;
+    waits = 0;
+    while (!(ahb_hready && hresetn)) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 100)
+        fatal("AHB address phase never accepted");
+    end
+  endtask
+
+  task automatic ahb_data(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, output int response);
+    int waits;
+    ahb_idle_bus();
+    ahb_hwdata = write ? wdata : 32'd0;
+    waits = 0;
+    rdata = 32'd0;
+    forever begin
+      if (!host_reset_n) begin
+        response = ABANDONED;
+        return;
+      end
+      if (ahb_hreadyout)
+        break;
+      @(negedge hclk);
+      waits++;
+      if (waits > 200)
+        fatal($sformatf("AHB access to %h never completes", address));
+    end
+    rdata = ahb_hrdata;
+    response = ahb_hresp ? ERROR : OKAY;
+  endtask
+
+  task automatic ahb_access(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output int response);
+    ahb_address(write, address);
+    @(negedge hclk);
+    ahb_data(write, address, wdata, rdata, response);
+  endtask
+
+  task automatic expect_okay(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                             output logic [31:0] rdata, input string what);
+    int response;
+    ahb_access(write, address, wdata, rdata, response);
+    if (response != OKAY)
+      fail($sformatf("%s: response %0d, expected OKAY", what, response));
+  endtask
+
+  task automatic wait_core_ready;
+    int waits;
+    waits = 0;
+    while (dut.u_ahb.ready !== 1'b1) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 100)
+        fatal("core ready never seen on the hclk side");
+    end
+    repeat (2) @(negedge hclk);
+  endtask
+
+  // resets
+  task automatic power_on;
+    core_rst_n = 1'b0;
+    host_reset_n = 1'b0;
+    ahb_idle_bus();
+    ahb_hwdata = 32'd0;
+    repeat (8) @(posedge hclk);
+    @(negedge hclk);
+    host_reset_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    monitoring = 1'b1;
+  endtask
+
+  // core reset a few core cycles after the acknowledge of a STATUS read, while it crosses to hclk
+  task automatic response_test;
+    int points;
+    int crossing;
+    for (int delay = 0; delay < 5; delay++) begin
+      for (int phase = 0; phase < 5; phase++) begin
+        real fraction;
+        fraction = phase == 0 ? 0.05 : phase == 4 ? 0.97 : 0.25 * phase;
+        fork
+          begin
+            logic [31:0] rdata;
+            int response;
+            ahb_access(1'b0, REG_STATUS, 32'd0, rdata, response);
+          end
+          begin
+            logic ack_start;
+            real ack_time;
+            int waits;
+            ack_start = dut.u_control.ack_toggle;
+            waits = 0;
+            do begin
+              @(posedge core_clk);
+              ack_time = $realtime;
+              #(SETTLE);
+              waits++;
+              if (waits > 200)
+                fatal("STATUS read never acknowledged");
+            end while (dut.u_control.ack_toggle === ack_start);
+            if (dut.u_control.resp_error !== 1'b0)
+              fail("STATUS read acknowledged with ERROR before the core reset");
+            #(ack_time + (delay + fraction) * CORE_PERIOD - $realtime);
+            if (dut.u_ahb.state == SLAVE_BUSY && dut.u_ahb.ack_level !== dut.u_control.ack_toggle)
+              crossing++;
+            core_rst_n = 1'b0;
+            repeat (16) @(negedge core_clk);
+            core_rst_n = 1'b1;
+          end
+        join
+        points++;
+        wait_core_ready();
+      end
+    end
+    note($sformatf("%0d core resets, %0d of them while the acknowledge was in the hclk synchronizer",
+                   points, crossing));
+    if (crossing == 0)
+      fail("no core reset came while the acknowledge was in the hclk synchronizer");
+  endtask
+
+  // RTL has no wire delays, so the skew is modelled with a second copy of the design that gets hresetn as
+  // the AMBA system drives it, while the dut gets the late copy. The dut's held gate is forced to take its
+  // enable from the early copy's held gate, so that gate alone sees hresetn early, whatever logic the
+  // enable is built from.
+  wire held_enable_early;
+  wire early_hreadyout;
+  wire early_hresp;
+  wire [31:0] early_hrdata;
+  wire early_irq;
+  wire early_pix_ready;
+  wire early_res_valid;
+  wire [63:0] early_res_data;
+  wire early_res_last;
+  wire [15:0] early_scan_out;
+
+  pea early (
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .hclk         (hclk),
+    .hresetn      (host_reset_n),
+    .pix_valid    (1'b0),
+    .pix_data     (128'd0),
+    .pix_last     (1'b0),
+    .pix_ready    (early_pix_ready),
+    .res_valid    (early_res_valid),
+    .res_data     (early_res_data),
+    .res_last     (early_res_last),
+    .res_ready    (1'b1),
+    .ahb_hsel     (ahb_hsel),
+    .ahb_haddr    (ahb_haddr),
+    .ahb_htrans   (ahb_htrans),
+    .ahb_hwrite   (ahb_hwrite),
+    .ahb_hsize    (ahb_hsize),
+    .ahb_hwdata   (ahb_hwdata),
+    .ahb_hready   (ahb_hready),
+    .ahb_hreadyout(early_hreadyout),
+    .ahb_hresp    (early_hresp),
+    .ahb_hrdata   (early_hrdata),
+    .irq          (early_irq),
+    .scan_en      (1'b0),
+    .scan_in      (16'd0),
+    .scan_out     (early_scan_out)
+  );
+
+  assign held_enable_early = early.u_ahb.u_held_gate.enable;
+
+  // host reset a few ps before the edge that ends a STATUS read's first data-phase cycle
+  task automatic replay_test;
+    int offsets [5] = '{2, 5, 10, 20, 28};
+    logic [31:0] rdata;
+
+    force dut.u_ahb.u_held_gate.enable = held_enable_early;
+
+    foreach (offsets[i]) begin
+      logic [31:0] value;
+      int writes_before;
+      real address_edge;
+      int response;
+      value = 32'h40 + i;
+      writes_before = start_pc_writes;
+      expect_okay(1'b1, REG_START_PC, value, rdata, "START_PC write");
+
+      ahb_address(1'b0, REG_STATUS);
+      @(posedge hclk);
+      address_edge = $realtime;
+      @(negedge hclk);
+      ahb_idle_bus();
+      #(address_edge + HCLK_PERIOD - offsets[i] / 1000.0 - $realtime);
+      if (!(dut.u_ahb.state == SLAVE_WAIT && dut.u_ahb.ready && dut.u_ahb.idle && hresetn))
+        fatal($sformatf("STATUS read not waiting to launch %0d ps before the edge", offsets[i]));
+      host_reset_n = 1'b0;
+      repeat (2) @(posedge hclk);
+      @(negedge hclk);
+      host_reset_n = 1'b1;
+
+      ahb_access(1'b0, REG_START_PC, 32'd0, rdata, response);
+      if (response != OKAY || rdata !== value)
+        fail($sformatf("START_PC after the host reset: response %0d, %h, expected OKAY, %h", response, rdata,
+                       value));
+      if (start_pc_writes - writes_before != 1)
+        fail($sformatf("START_PC written %0d times in the core for one host write (host reset %0d ps before the edge)",
+                       start_pc_writes - writes_before, offsets[i]));
+    end
+    note($sformatf("%0d host resets, %0d held loads, %0d captures in the core", $size(offsets), launches, captures));
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "none";
+    power_on();
+    if (test_name == "response")
+      response_test();
+    else if (test_name == "replay")
+      replay_test();
+    else
+      fatal($sformatf("unknown test '%s'", test_name));
+    repeat (4) @(negedge hclk);
+    finish_run();
+  end
+
+endmodule
