@@ -301,3 +301,63 @@ The designed clock tree, the loader's compact block, the regions that take in ev
      - Every part of the core has one named region. The strips go to the westmost stripe or the loader block (see the floorplan reference).
      - the floorplan check, which fails on a placed instance outside every region
 
+
+Review of the crossing's reset handling
+---------------------------------------
+
+The crossing's reset handling was changed after freeze, so that each held group loads whole or not at all when a reset is asserted close to an edge. The first form of the change clocked each group through one gate whose enable took the reset directly. It was reviewed by a reviewer who had only the requirements and the changed specification, and the specification was changed again after the review (X1, X2). Row X9 was found by a probe simulation of the crossing. Identifiers X are this review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The clock tree copies a gate that drives more than 16 flip-flops, so the response group (34 flip-flops) and the request group (44) get several enable latches. A core reset that reaches one copy's latch before an edge and another's after it toggles the acknowledge with half of the held response: OKAY with half of an older read's data, for a read never performed.
+     - serious
+     - Each side takes its reset into the crossing through one register (``crossing_run`` in the core, ``host_run`` in the slave), and both groups' enables and data come from registers alone, so every copy sees one value at an edge.
+     - ``make crossing`` (``replay``, the request toggle against the held load, with a 30 ps skew of ``hresetn`` at the held gate). The gate copies themselves are not simulated. The enable paths are register-to-register paths timed by sign-off's slack check.
+   * - X2
+     - After a short core reset the hclk side reads the core not ready for two or three more hclk edges. A host reset in that time clears the request group under a core that has left reset, so a toggled write is lost, or the core samples a mix of its fields and zeros (COMMAND.START that no host issued).
+     - moderate
+     - The core's side of the crossing stays in reset for 16 cycles after the release and acknowledges every request seen then with ERROR, and only then sets the core-ready flag. A clear in the up to three hclk edges after the flag rises changes the toggle with its cleared fields, which the core performs as a read of CTRL. The specification states this.
+     - Not covered by a test. ``make crossing`` applies each reset alone.
+   * - X3
+     - The plan did not say whether a low core-ready bit ends an access already launched. If it does, an OKAY already acknowledged can end with ERROR when the ready bit falls first. If it doesn't, a core clock stopped during reset would hang the bus.
+     - moderate
+     - Wording: a low core-ready bit ends an access already launched with ERROR. The core-ready flag clears asynchronously, so no core clock is needed for that. An ERROR caused by a core reset may come from an access that took effect.
+     - ``test=core_reset`` (a core reset in mid-traffic)
+   * - X4
+     - The program store's chip enable is gated by the synchronized reset, whose assertion is asynchronous. A reset within the enable's setup window at the write edge can suppress the write while the acknowledge register still sees the reset high, so the write is answered with OKAY and not performed. The same window can leave any SRAM access undefined.
+     - moderate
+     - No change. The acknowledge follows one edge after the write, so the case needs the enable and the acknowledge register to see the assertion on different sides of one edge. Taking the SRAM enables from a registered reset would close it and is not done.
+     - Not covered.
+   * - X5
+     - A register or latch that samples an asynchronous reset assertion can resolve late, so the plan's claim that a group loads whole or not at all can't be absolute.
+     - minor
+     - The only elements that sample an asynchronous assertion on the crossing's path are the two reset registers, each with a full cycle to resolve before its output is used. The specification says so.
+     - Not covered. The simulations have no metastability.
+   * - X6
+     - "Every clock-gate enable includes the reset" contradicted the rule that the held response changes only with an acknowledge toggle, and the PE data registers, which have no reset.
+     - minor
+     - Wording: only gates whose group has a reset include it in their enable.
+     - ``make crossing`` (``response``, the held response against the acknowledge toggle)
+   * - X7
+     - The plan did not say which crossing registers have no reset. A request synchronizer with a reset would make the core perform the last access again after a core reset.
+     - minor
+     - Wording: the request synchronizer, the acknowledge toggle and the held response have no reset.
+     - ``make crossing`` (``replay``, no access performed twice)
+   * - X8
+     - A core reset too short for the core-ready bit to show lets the slave launch an access during the reset, which the core then performs after it with OKAY.
+     - minor
+     - As X2: a request seen during the 16 held cycles is acknowledged with ERROR.
+     - Not covered by a test.
+   * - X9
+     - An access that the core answers at the first ``core_clk`` edge after its reset is asserted is acknowledged with OKAY, while the register it writes is reset at the same edge.
+     - minor
+     - No change. No decision taken from registers can see an assertion that comes within the cycle before the edge, and the register holds the value that a write performed just before the reset would leave. The specification states the case.
+     - Not covered by a test.

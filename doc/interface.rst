@@ -161,7 +161,7 @@ core in one cycle (``IRQ_STATUS``, ``CTRL.ARM``,   write: an event in the same c
 Access in the first hclk cycle after ``hresetn``   Taken normally.
 rises
 Access in the first hclk cycle after               ERROR until core ready is seen, then normal.
-``core_rst_n`` rises                               The core is ready at the third ``core_clk`` edge
+``core_rst_n`` rises                               The core is ready at the 20th ``core_clk`` edge
                                                    after the rise, and the hclk side sees it two hclk
                                                    edges later.
 Beat in the first cycle after ``core_rst_n``       Not taken (``pix_ready`` low until a bank is granted).

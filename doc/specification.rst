@@ -393,13 +393,13 @@ Clocks and resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` is asserted asynchronously and may come at any time. It enters one ``pea_reset_sync``, which asserts its output asynchronously and releases it two edges after the pin rises. Every core register with a reset uses that output synchronously, except ``pix_ready``, ``res_valid`` and the core-ready flag, which it clears asynchronously, so no stream transfer is accepted in the cycle the reset starts. Every clock-gate enable includes the reset, so gated groups reset too. A core reset alone:
+``core_rst_n`` is asserted asynchronously and may come at any time. It enters one ``pea_reset_sync``, which asserts its output asynchronously and releases it two edges after the pin rises. Every core register with a reset uses that output synchronously, except ``pix_ready``, ``res_valid`` and the core-ready flag, which it clears asynchronously, so no stream transfer is accepted in the cycle the reset starts. The enable of every clock gate whose group has a reset includes the reset, so those groups reset too. The crossing takes the reset through one more register and stays in reset for 16 cycles after the release (see Crossing), so the core is ready at the 20th ``core_clk`` edge after the pin rises. A core reset alone:
 
 * halts the sequencer and clears its loops,
 * returns every bank to the array and clears the loaded flags, ``ARM``, ``REFILL``, ``START_PC``, the interrupt status and enables, and the framing error,
 * clears the loader (the beat in progress and the transpose buffer are lost), which then holds ``pix_ready`` low until a bank is granted and takes the next beat as the first of a row,
 * clears the reducer: a pass being collected or drained is lost, all four slots are free, and the pass number restarts at 0,
-* ends an AHB access to the core that is in flight with an ERROR response, and answers later ones with ERROR until the core is ready again.
+* ends an AHB access to the core that is in flight with an ERROR response, unless the core answers it at the first ``core_clk`` edge after the assertion, and answers later ones with ERROR until the core is ready again.
 
 SRAM contents are kept: the chip enables of the SRAMs are gated by the synchronized reset, so no SRAM is written from the cycle the reset is asserted. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
 
@@ -413,12 +413,12 @@ Host reset
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The request toggle and its held fields are cleared only while the core-ready bit reads low, so only while the core is also in reset or has left it within the last two hclk edges. A toggle changed by that clear can reach a core that has just left reset as a read of CTRL, whose response is discarded.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear take ``hresetn`` through one register, so a request can still be launched at the first hclk edge after the assertion. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear in those last edges reaches the core as a read of CTRL, whose response is discarded.
 
 Crossing
 ~~~~~~~~
 
-Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. While in reset, the core's acknowledge level follows the synchronized request level, and a request seen there is acknowledged with ERROR, so the core never answers a request it did not perform, and any request toggled just before the core entered reset completes with ERROR. The held response changes only together with the acknowledge toggle, in reset too. The request toggle and the held request fields are clocked through one clock gate, and the acknowledge toggle and the held response through another, so the asynchronous assertion of either reset meets each group only in its gate's enable latch. At each edge a whole group loads, or none of it does. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
+Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. The core's side of the crossing takes the reset through one register and stays in reset for 16 cycles after the release, and only then sets the core-ready flag. While it is in reset, the acknowledge level follows the synchronized request level, and a request seen there is acknowledged with ERROR, so the core never answers a request it did not perform, and any request toggled just before the core entered reset, or launched while the hclk side still read the core ready, completes with ERROR. The held response changes only together with the acknowledge toggle, in reset too. The request toggle and the held request fields are clocked through one clock gate, and the acknowledge toggle and the held response through another. The enables and data of both groups come from registers alone, so every copy of these gates that the clock tree makes loads its whole group at an edge, or none of it does. Each of the two reset registers samples an asynchronous assertion and has a full cycle to resolve before its output is used. The request synchronizer, the acknowledge toggle and the held response have no reset. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low, an access already launched too. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
 
 Clock tree
 ~~~~~~~~~~
@@ -465,11 +465,14 @@ The transpose buffer's pairs are separate registers    Sign-off's RTL-to-netlist
 in the generate loop, and the array is only wiring     with 64 write clocks, which it could not map, and stopped
 The request toggle is clocked through the held-field   A core reset set the held response to ERROR in every reset
 gate, and the acknowledge toggle and held response     cycle, also while the slave could be sampling the OKAY of an
-through the response gate                              acknowledge already toggled, and an ``hresetn`` assertion close
-                                                       to an hclk edge could toggle the request without loading its
-                                                       held fields, so the core performed the previous access again
+through the response gate. Both resets reach these     acknowledge already toggled, and an ``hresetn`` assertion close
+groups through one register each, and the core's       to an hclk edge could toggle the request without loading its
+side stays in reset for 16 cycles after the release    held fields, so the core performed the previous access again
                                                        (the crossing test of ``tests/crossing`` fails on the RTL
-                                                       before the change)
+                                                       before the change). A review of the first form of the change
+                                                       showed that the clock tree's copies of the two gates split the
+                                                       groups again, and that a host reset's clear could change a
+                                                       request under a core just out of a short reset
 =====================================================  ================================================================
 
-The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes only the outcome of an access that a reset meets: a core reset no longer turns an OKAY already acknowledged into ERROR, and an access that the core answers in the cycle in which its reset is asserted completes with OKAY.
+The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes the outcome of an access that a reset meets, and moves the core-ready flag from the 3rd to the 20th ``core_clk`` edge after ``core_rst_n`` rises.
