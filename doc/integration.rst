@@ -136,11 +136,11 @@ The parent's registers that talk to the block must be clocked at the block's mea
 Resets
 ------
 
-``core_rst_n`` (core domain, ``core_clk``) is asserted asynchronously at any time and enters one ``pea_reset_sync``, which releases the core two ``core_clk`` edges after the pin rises. ``pix_ready``, ``res_valid`` and the core-ready flag clear asynchronously, so no stream transfer is taken in the cycle the reset starts. SRAM contents are kept, since their chip enables are gated by the synchronized reset. ``core_clk`` must run for the release to complete.
+``core_rst_n`` (core domain, ``core_clk``) is asserted asynchronously at any time and enters one ``pea_reset_sync``, which releases the core two ``core_clk`` edges after the pin rises. The crossing stays in reset for 16 more cycles, and the core-ready flag rises at the 20th edge after the pin rises. ``pix_ready``, ``res_valid`` and the core-ready flag clear asynchronously, so no stream transfer is taken in the cycle the reset starts. SRAM contents are kept, since their chip enables are gated by the synchronized reset. ``core_clk`` must run for the release to complete.
 
 ``hresetn`` (host domain, ``hclk``) is asserted asynchronously and must be released synchronously to ``hclk`` by the AMBA system, within the AHB input budget of 1.1 ns; it has no synchronizer in the block. An access in the first ``hclk`` cycle after its release is taken.
 
-The two resets are independent and may be released in either order. Until the core is ready, seen through the core-ready synchronizer on the hclk side, every AHB access to the core ends with ERROR, and an access in flight when ``core_rst_n`` falls ends with ERROR and may have taken effect. What each reset alone clears, and the outcome of each access across a reset, are in the specification (Clocks and resets) and the interface reference (Where requests meet). For scan, both resets are applied and released before shifting and stay deasserted during shift.
+The two resets are independent and may be released in either order. Until the core is ready, seen through the core-ready synchronizer on the hclk side, every AHB access to the core ends with ERROR, and an access in flight when ``core_rst_n`` falls ends with ERROR and may have taken effect, unless the core answers it at the first ``core_clk`` edge after the assertion. What each reset alone clears, and the outcome of each access across a reset, are in the specification (Clocks and resets) and the interface reference (Where requests meet). For scan, both resets are applied and released before shifting and stay deasserted during shift.
 
 Scan
 ----
