@@ -98,7 +98,9 @@ module pea_ahb (
   logic [31:0] write_data;
 
   // hresetn reaches the launch and the clear through one register, so that every copy of the held-field
-  // gate sees the same enable at an edge
+  // gate sees the same enable at an edge. The launch waits for the second data-phase cycle, so that a
+  // reset asserted close to the address-phase edge, where the master's outputs may already be moving, is
+  // in that register before any launch.
   logic host_run;
 
   always_ff @(posedge hclk) begin
@@ -106,7 +108,7 @@ module pea_ahb (
   end
 
   assign idle = req_toggle == ack_level;
-  assign launch = host_run && state == WAIT && ready && idle;
+  assign launch = host_run && state == WAIT && !first && ready && idle;
   assign answered = hresetn && state == BUSY && ready && idle;
 
   always_ff @(posedge hclk) begin
@@ -140,7 +142,7 @@ module pea_ahb (
           if (!ready) begin
             state <= ERROR;
             hresp <= 1'b1;
-          end else if (idle) begin
+          end else if (launch) begin
             state <= BUSY;
           end
         end
@@ -198,7 +200,7 @@ module pea_ahb (
       req_toggle <= !req_toggle;
       req_addr <= phase_addr;
       req_write <= phase_write;
-      req_wdata <= first ? hwdata : write_data;
+      req_wdata <= write_data;
     end
   end
 

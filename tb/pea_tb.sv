@@ -1205,7 +1205,7 @@ module pea_tb;
 
     // a long drop, cleared while it runs; the rows behind it load with no further write
     base = pix_count;
-    for (int i = 0; i < ROW_BEATS + 40; i++) begin
+    for (int i = 0; i < ROW_BEATS + 60; i++) begin
       beat = case_pixels[3 * ROW_BEATS + i % ROW_BEATS];
       beat[128] = 1'b0;
       pix_push(beat);
@@ -1219,10 +1219,10 @@ module pea_tb;
       fail("bench: drop ended before the clear");
     reg_write(REG_IRQ_STATUS, IRQ_FRAME);
     reg_write(REG_CTRL, CTRL_ARM);
-    if (pix_count >= base + ROW_BEATS + 41)
+    if (pix_count >= base + ROW_BEATS + 61)
       fail("bench: clear written after the drop ended");
     reg_write(REG_IRQ_ENABLE, IRQ_HALTED);
-    wait_beats(base + ROW_BEATS + 41 + load_beats - 3 * ROW_BEATS, 2 * load_beats);
+    wait_beats(base + ROW_BEATS + 61 + load_beats - 3 * ROW_BEATS, 2 * load_beats);
     wait_irq(1'b1, 2 * SEARCH_LIMIT, "HALT");
     wait_records(case_meta[1], 2000);
     check_pass_done(1, "framing");

@@ -385,44 +385,49 @@ module pea_crossing_tb;
 
   assign held_enable_early = early.u_ahb.u_held_gate.enable;
 
-  // host reset a few ps before the edge that ends a STATUS read's first data-phase cycle
+  // host reset a few ps before the edge that ends the first or the second data-phase cycle of a STATUS read
   task automatic replay_test;
     int offsets [5] = '{2, 5, 10, 20, 28};
     logic [31:0] rdata;
+    int resets;
 
     force dut.u_ahb.u_held_gate.enable = held_enable_early;
 
-    foreach (offsets[i]) begin
-      logic [31:0] value;
-      int writes_before;
-      real address_edge;
-      int response;
-      value = 32'h40 + i;
-      writes_before = start_pc_writes;
-      expect_okay(1'b1, REG_START_PC, value, rdata, "START_PC write");
+    for (int cycle = 1; cycle <= 2; cycle++) begin
+      foreach (offsets[i]) begin
+        logic [31:0] value;
+        int writes_before;
+        real address_edge;
+        int response_code;
+        value = 32'h40 + 8 * cycle + i;
+        writes_before = start_pc_writes;
+        expect_okay(1'b1, REG_START_PC, value, rdata, "START_PC write");
 
-      ahb_address(1'b0, REG_STATUS);
-      @(posedge hclk);
-      address_edge = $realtime;
-      @(negedge hclk);
-      ahb_idle_bus();
-      #(address_edge + HCLK_PERIOD - offsets[i] / 1000.0 - $realtime);
-      if (!(dut.u_ahb.state == SLAVE_WAIT && dut.u_ahb.ready && dut.u_ahb.idle && hresetn))
-        fatal($sformatf("STATUS read not waiting to launch %0d ps before the edge", offsets[i]));
-      host_reset_n = 1'b0;
-      repeat (2) @(posedge hclk);
-      @(negedge hclk);
-      host_reset_n = 1'b1;
+        ahb_address(1'b0, REG_STATUS);
+        @(posedge hclk);
+        address_edge = $realtime;
+        @(negedge hclk);
+        ahb_idle_bus();
+        #(address_edge + cycle * HCLK_PERIOD - offsets[i] / 1000.0 - $realtime);
+        if (ahb_hreadyout !== 1'b0 || dut.u_ahb.ready !== 1'b1 || hresetn !== 1'b1)
+          fatal($sformatf("STATUS read not in data-phase cycle %0d, core ready, %0d ps before its end", cycle,
+                          offsets[i]));
+        host_reset_n = 1'b0;
+        resets++;
+        repeat (2) @(posedge hclk);
+        @(negedge hclk);
+        host_reset_n = 1'b1;
 
-      ahb_access(1'b0, REG_START_PC, 32'd0, rdata, response);
-      if (response != OKAY || rdata !== value)
-        fail($sformatf("START_PC after the host reset: response %0d, %h, expected OKAY, %h", response, rdata,
-                       value));
-      if (start_pc_writes - writes_before != 1)
-        fail($sformatf("START_PC written %0d times in the core for one host write (host reset %0d ps before the edge)",
-                       start_pc_writes - writes_before, offsets[i]));
+        ahb_access(1'b0, REG_START_PC, 32'd0, rdata, response_code);
+        if (response_code != OKAY || rdata !== value)
+          fail($sformatf("START_PC after the host reset: response %0d, %h, expected OKAY, %h", response_code,
+                         rdata, value));
+        if (start_pc_writes - writes_before != 1)
+          fail($sformatf("START_PC written %0d times in the core for one host write (host reset %0d ps before the end of data-phase cycle %0d)",
+                         start_pc_writes - writes_before, offsets[i], cycle));
+      end
     end
-    note($sformatf("%0d host resets, %0d held loads, %0d captures in the core", $size(offsets), launches, captures));
+    note($sformatf("%0d host resets, %0d held loads, %0d captures in the core", resets, launches, captures));
   endtask
 
   initial begin
