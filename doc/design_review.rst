@@ -361,3 +361,43 @@ The crossing's reset handling was changed after freeze, so that each held group 
      - minor
      - No change. No decision taken from registers can see an assertion that comes within the cycle before the edge, and the register holds the value that a write performed just before the reset would leave. The specification states the case.
      - Not covered by a test.
+
+Second review of the crossing's reset handling
+----------------------------------------------
+
+The specification as changed after the first crossing review was reviewed again, by another reviewer who had only the requirements and the changed specification. The launch was moved to the second data-phase cycle after it (Y2). Identifiers Y are this review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - The crossing sees the core reset one register later than the logic that performs an access. If a PROGRAM write were acknowledged at the edge that writes the store, a reset anywhere in the cycle before would suppress the write and still give OKAY. A PROGRAM read could likewise return the store's previous output.
+     - serious as stated
+     - No change. The design acknowledges a PROGRAM access one edge after the store access, through a register that the reset clears, so a reset in the cycle before the store access clears that register and the request ends with ERROR. What is left is the case of row X4, where the store's enable and the acknowledge register see the assertion on different sides of one edge.
+     - ``test=core_reset`` for a reset in mid-traffic. The edge case is not covered.
+   * - Y2
+     - With ``hresetn`` taken into the launch through one register, a reset asserted close to the address-phase edge could let the slave take a moving address and launch it at the end of the first data-phase cycle, delivering a write to another register.
+     - moderate
+     - The launch waits for the end of the second data-phase cycle, so such a reset is in the register before any launch. The slave's address, direction and write-data registers have no reset. Each access takes one more hclk cycle.
+     - ``make crossing`` (``replay``, resets before the end of the first and of the second data-phase cycle)
+   * - Y3
+     - Four sentences became wrong with the 16-cycle hold: a short core reset is now always seen on the hclk side, the hclk side sees the core ready two or three hclk edges later, the 20th edge can be the 21st for a rise within the synchronizer's setup window, and a clear late in the hold also reaches a ready core.
+     - minor
+     - Wording corrected in the specification and the interface reference.
+     - The 20th edge is measured in the crossing test's simulation. The others are not covered.
+   * - Y4
+     - The request toggle is known in a four-state simulation only if the host reset spans two hclk edges at which the core-ready bit reads low.
+     - minor
+     - Stated in the integration notes. The project's four-state simulation applies overlapping resets.
+     - ``make fourstate``
+   * - Y5
+     - A word that an SRAM writes at the edge where the core reset's assertion arrives may be left undefined, which "SRAM contents are kept" did not admit.
+     - minor
+     - Wording: the specification admits it. The SRAM enables are not taken from a registered reset.
+     - Not covered.

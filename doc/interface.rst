@@ -70,7 +70,7 @@ One record per transfer, in PE index order within a pass, passes in collection o
 AHB-Lite slave
 --------------
 
-The slave accepts an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer reaches the core through the crossing, so its data phase has wait states (about 4 hclk cycles). Write data is taken in the first data-phase cycle. An ERROR response takes two cycles, as AHB-Lite requires. Only word accesses at word-aligned addresses are served.
+The slave accepts an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer reaches the core through the crossing, so its data phase has wait states (about 5 hclk cycles). Write data is taken in the first data-phase cycle, and the request is launched no earlier than the end of the second. An ERROR response takes two cycles, as AHB-Lite requires. Only word accesses at word-aligned addresses are served.
 
 Register map
 ~~~~~~~~~~~~
@@ -162,8 +162,9 @@ Access in the first hclk cycle after ``hresetn``   Taken normally.
 rises
 Access in the first hclk cycle after               ERROR until core ready is seen, then normal.
 ``core_rst_n`` rises                               The core is ready at the 20th ``core_clk`` edge
-                                                   after the rise, and the hclk side sees it two hclk
-                                                   edges later.
+                                                   after the rise (21st if the rise meets the reset
+                                                   synchronizer's setup window), and the hclk side
+                                                   sees it two or three hclk edges later.
 Beat in the first cycle after ``core_rst_n``       Not taken (``pix_ready`` low until a bank is granted).
 rises
 =================================================  =============================================================

@@ -393,7 +393,7 @@ Clocks and resets
 Core reset
 ~~~~~~~~~~
 
-``core_rst_n`` is asserted asynchronously and may come at any time. It enters one ``pea_reset_sync``, which asserts its output asynchronously and releases it two edges after the pin rises. Every core register with a reset uses that output synchronously, except ``pix_ready``, ``res_valid`` and the core-ready flag, which it clears asynchronously, so no stream transfer is accepted in the cycle the reset starts. The enable of every clock gate whose group has a reset includes the reset, so those groups reset too. The crossing takes the reset through one more register and stays in reset for 16 cycles after the release (see Crossing), so the core is ready at the 20th ``core_clk`` edge after the pin rises. A core reset alone:
+``core_rst_n`` is asserted asynchronously and may come at any time. It enters one ``pea_reset_sync``, which asserts its output asynchronously and releases it two edges after the pin rises. Every core register with a reset uses that output synchronously, except ``pix_ready``, ``res_valid`` and the core-ready flag, which it clears asynchronously, so no stream transfer is accepted in the cycle the reset starts. The enable of every clock gate whose group has a reset includes the reset, so those groups reset too. The crossing takes the reset through one more register and stays in reset for 16 cycles after the release (see Crossing), so the core is ready at the 20th ``core_clk`` edge after the pin rises (the 21st if the rise meets the synchronizer's setup window). A core reset alone:
 
 * halts the sequencer and clears its loops,
 * returns every bank to the array and clears the loaded flags, ``ARM``, ``REFILL``, ``START_PC``, the interrupt status and enables, and the framing error,
@@ -401,7 +401,7 @@ Core reset
 * clears the reducer: a pass being collected or drained is lost, all four slots are free, and the pass number restarts at 0,
 * ends an AHB access to the core that is in flight with an ERROR response, unless the core answers it at the first ``core_clk`` edge after the assertion, and answers later ones with ERROR until the core is ready again.
 
-SRAM contents are kept: the chip enables of the SRAMs are gated by the synchronized reset, so no SRAM is written from the cycle the reset is asserted. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
+SRAM contents are kept: the chip enables of the SRAMs are gated by the synchronized reset, so no SRAM is written from the cycle the reset is asserted. A word written at the edge where the assertion arrives may be left undefined, since the enable can then change within the SRAM's setup window. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
 
 Host reset
 ~~~~~~~~~~
@@ -413,12 +413,12 @@ Host reset
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the first data-phase cycle of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear take ``hresetn`` through one register, so a request can still be launched at the first hclk edge after the assertion. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear in those last edges reaches the core as a read of CTRL, whose response is discarded.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear take ``hresetn`` through one register, so a request can still be launched at the first hclk edge after the assertion. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, has reached that register before any launch. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
 
 Crossing
 ~~~~~~~~
 
-Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. The core's side of the crossing takes the reset through one register and stays in reset for 16 cycles after the release, and only then sets the core-ready flag. While it is in reset, the acknowledge level follows the synchronized request level, and a request seen there is acknowledged with ERROR, so the core never answers a request it did not perform, and any request toggled just before the core entered reset, or launched while the hclk side still read the core ready, completes with ERROR. The held response changes only together with the acknowledge toggle, in reset too. The request toggle and the held request fields are clocked through one clock gate, and the acknowledge toggle and the held response through another. The enables and data of both groups come from registers alone, so every copy of these gates that the clock tree makes loads its whole group at an edge, or none of it does. Each of the two reset registers samples an asynchronous assertion and has a full cycle to resolve before its output is used. The request synchronizer, the acknowledge toggle and the held response have no reset. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low, an access already launched too. A short one may not be seen there at all, but the acknowledge rule still ends an access in flight with ERROR. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
+Every register sits in the core domain. The hclk side holds only the AHB slave, the crossing, the synchronized interrupt level and a synchronized core-ready bit. An AHB access to the core toggles a request level with the address, direction and write data held, and the core answers by toggling an acknowledge level with the read data and the response held. Each toggle crosses through a two-flop ``pea_sync``, and the held fields are sampled only after their toggle is seen. The core's side of the crossing takes the reset through one register and stays in reset for 16 cycles after the release, and only then sets the core-ready flag. While it is in reset, the acknowledge level follows the synchronized request level, and a request seen there is acknowledged with ERROR, so the core never answers a request it did not perform, and any request toggled just before the core entered reset, or launched while the hclk side still read the core ready, completes with ERROR. The held response changes only together with the acknowledge toggle, in reset too. The request toggle and the held request fields are clocked through one clock gate, and the acknowledge toggle and the held response through another. The enables and data of both groups come from registers alone, so every copy of these gates that the clock tree makes loads its whole group at an edge, or none of it does. Each of the two reset registers samples an asynchronous assertion and has a full cycle to resolve before its output is used. The request synchronizer, the acknowledge toggle and the held response have no reset. A long core reset is also seen on the hclk side through the core-ready bit, which makes accesses answer ERROR while it is low, an access already launched too. Since the core-ready flag stays low for at least 19 core cycles, even the shortest core reset is seen there. OKAY therefore always means that the access was performed. An ERROR caused by a core reset may come from an access that took effect.
 
 Clock tree
 ~~~~~~~~~~
