@@ -152,11 +152,22 @@ HANDOFF_RUN = env HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB=$(HANDOFF_ODB) HANDOFF_
 VIEWS_DIR ?= views
 VIEWS_OUT ?= $(PEA_BUILD)/check_views
 VIEWS_FAULT ?=
-.PHONY: handoff views check-views
+HANDOFF_INPUTS = $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SPEF) $(FLOW_COMMON) $(wildcard $(FLOW_DIR)/scripts/*.tcl) \
+  $(wildcard $(FLOW_DIR)/sdc/*.sdc) Makefile
+.PHONY: handoff handoff-views views check-views
+# the views are rebuilt when the hash of their inputs' content differs from the folder's stamp
 handoff:
 	@for input in $(HANDOFF_ODB) $(HANDOFF_GDS) $(HANDOFF_SPEF); do \
 	  [ -f $$input ] || { echo "handoff: no file $$input"; exit 1; }; \
 	done
+	@hash=$$( { cat $(HANDOFF_INPUTS); echo "$(HANDOFF_DIR) $(HANDOFF_SPEF)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(HANDOFF_DIR)/stamp ] && [ "$$(cat $(HANDOFF_DIR)/stamp)" = "$$hash" ]; then \
+	  echo "handoff: up to date in $(HANDOFF_DIR)"; \
+	else \
+	  $(MAKE) --no-print-directory handoff-views && echo $$hash > $(HANDOFF_DIR)/stamp; \
+	fi
+
+handoff-views:
 	@rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/logs
 	@echo "handoff: abstract, netlists, parasitics, log in $(HANDOFF_DIR)/logs/handoff.log"
 	@$(HANDOFF_RUN) HANDOFF_SPEF=$(HANDOFF_SPEF) openroad -no_init -exit $(FLOW_DIR)/scripts/handoff.tcl \

@@ -54,7 +54,7 @@ The project needs the tools on this machine's path: Yosys with read_slang, OpenR
 | `make bench`, `make mutants`, `make coverage` | The sign-off function checks alone. |
 | `make fourstate`, `make rows8`, `make model-check`, `make scan-shift` | The project's own checks: no unknown control output after reset (Icarus), the workload at 8 rows, the model against a direct computation, and a gate-level flush of every scan chain (`make scan-shift-fault` shows it failing on a moved scan input). |
 | `make targets`, `make ir-maps`, `make check-floorplan` | Figures that the sign-off command does not measure: insertion and skew per corner, SLVT share, utilization over the notch and per stripe, chain balance, clock-gated share, pin edges, and IR maps per rail from a sign-off run. `TARGETS_FAULT` runs each on a damaged input. |
-| `make handoff`, `make views`, `make check-views` | The hand-off views of the final database (GDS, abstract LEF, timing models per mode at SS, TT and FF, netlists, SPEF, SDC) in `build/pea/handoff/`; the LEF and models copied into `views/` to be committed; each committed view loaded once (`VIEWS_FAULT=lef` or `liberty` loads a damaged copy and must fail). `doc/integration.rst` is the reference for the chip team. |
+| `make handoff`, `make views`, `make check-views` | The hand-off views of the final database (GDS, abstract LEF, timing models per mode at SS, TT and FF, netlists, SPEF, SDC) in `build/pea/handoff/`, rebuilt when the content of its inputs changes; the LEF and models copied into `views/` to be committed; each committed view loaded once (`VIEWS_FAULT=lef` or `liberty` loads a damaged copy and must fail). `doc/integration.rst` is the reference for the chip team. |
 | `make cases` | Regenerates `tests/cases/` from the model. |
 
 The project needs the installed `signoff` command, which is the project's sign-off; only its `SIGNOFF PASS` counts as signed off.
