@@ -227,7 +227,10 @@ proc repair_round {round title hold_margin} {
   puts $handle "$title: $endpoints endpoints within $hold_margin ps of hold at SS or FF; $chains chains of $cells delay cells; $limited chains shortened and $skipped endpoints left for setup"
   close $handle
   estimate_parasitics -global_routing
-  set trimmed [hold_fix_trim $cts_hold_setup_margin 4 -global_routing]
+  # A delay cell stepped down inside the incremental route leaves its nets without global-route parasitics,
+  # and repair_timing then stops with EST-0104 (grt-11). The steps and the hold repair after them are judged
+  # on placement parasitics instead, and the global-route parasitics return after the route below.
+  set trimmed [hold_fix_trim $cts_hold_setup_margin 4 -placement]
   set handle [open $report_dir/global_route_hold_fix.txt a]
   puts $handle "  cells stepped down where setup could not carry them: $trimmed"
   close $handle
