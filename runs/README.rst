@@ -61,6 +61,14 @@ drt-10     6        detailed route      -10.6      -17.1        +3.0    \-      
 eco-9t     6        ECO, first round    +22.8      0            +0.6    0         0      19,456 (synth)
 eco-10     6        ECO, first round    +22.8      0            +0.6    0         0      19,456 (synth)
 eco2-10    6        ECO, second round   +22.8      0            +10.0   0         0      19,456 (synth)
+synth-11   6        synthesis           \-         \-           \-      \-        \-     19,347
+place-11   6        global placement    -43.9      -132.8       \-      \-        \-     19,347 (synth)
+dpl-11     6        detailed placement  +5.1       0            \-      \-        \-     19,347 (synth)
+cts-11     6        clock tree          -61.5      -107.5       -62.0   \-        \-     19,347 (synth)
+hold-11    6        hold repair         -61.7      -108.6       +4.3    \-        \-     19,347 (synth)
+grt-11a    6        global route        \-         \-           \-      0         \-     19,347 (synth)
+grt-11     6        global route        +18.0      0            +6.6    0         \-     19,347 (synth)
+drt-11     6        detailed route      -1.8       -1.8         +1.4    \-        0      19,347 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
