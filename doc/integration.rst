@@ -3,7 +3,7 @@ Chattahoochee-PEA integration notes
 
 ``pea`` is a flat ASAP7 hard block of 303.102 x 202.770 um with a notch of 100.332 x 50.220 um at its northeast corner, kept free for the sensor tier's TSV landing field. It has 322 signal pins on its west and south edges, routes its signals on M2 to M7, and carries its supply on M8 and M9 meshes fed from its own VDD and VSS bumps. The core runs on ``core_clk`` (900 MHz at SS) and the AHB-Lite slave on ``hclk`` (400 MHz), which are asynchronous. The ports, the protocols and the register map are given in the interface reference (Ports, Streams, AHB-Lite slave), and the function in the specification.
 
-The figures on this page come from the views that ``make handoff`` wrote from the final database of run 10, which is ``make signoff`` from an empty build folder at commit c8c869e, after its two ECO rounds eco-10 and eco2-10 (runs, Run 10). After extraction the flow's own report gives setup slack of +22.8 ps at SS, hold slack of +10.0 ps at FF and +23.4 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 10. A figure below that comes from an earlier database names it.
+The figures on this page come from the views that ``make handoff`` wrote from the final database of run 11, which is the flow from an empty build folder with the inputs of commit 8b5d647, after its two ECO rounds eco-11 and eco2-11 (runs, Run 11). After extraction the flow's own report gives setup slack of +3.3 ps at SS, hold slack of -0.2 ps at FF on one endpoint and +23.2 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 11. A figure below that comes from an earlier database names it.
 
 Views
 -----
@@ -23,7 +23,7 @@ File                                    Committed   Content
 ``pea_func.sdc``, ``pea_shift.sdc``     no          the SDC of each mode, as signed off
 ======================================  ==========  ===========================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 10's final database ``make handoff`` took about 19 minutes at 10 threads, of which about 17 went to the six model sessions. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
+ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 11's final database ``make handoff`` took about 19 minutes at 12 threads, of which about 16 went to the six model sessions. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded and the parasitics read, by ``write_timing_model``. With several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the parent. The models are written from a run-time copy of the mode's SDC in which the clock ports have no driving cell, since ``write_timing_model`` counts the clock port's driving cell into every arc. Every arc therefore starts at the clock pin itself, and the parent's own clock driver adds to it.
 
@@ -113,20 +113,20 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own sign-off. ``
 Clock arrival at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 10.
+The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 11.
 
 ========  ======  ===========  =======  ===========  ========================  ========================
 Clock     Corner  Earliest     Mean     Latest       Model tree path, min      Model tree path, max
 ========  ======  ===========  =======  ===========  ========================  ========================
-core_clk  SS      257.9 ps     298.9    320.1        251.3                     329.2
-core_clk  TT      199.1        232.7    252.3        194.2                     260.6
-core_clk  FF      165.7        195.6    215.9        161.8                     223.5
-hclk      SS      56.7         61.3     64.0         53.2                      67.8
-hclk      TT      42.2         46.0     47.9         39.9                      50.4
-hclk      FF      34.6         38.0     40.0         32.7                      42.1
+core_clk  SS      265.9 ps     302.1    341.0        258.1                     349.7
+core_clk  TT      204.3        235.2    272.5        198.7                     279.5
+core_clk  FF      169.5        197.8    234.0        165.1                     240.0
+hclk      SS      58.6         61.8     64.5         54.8                      68.9
+hclk      TT      43.4         46.4     49.0         41.0                      51.8
+hclk      FF      35.5         38.3     40.9         33.6                      43.2
 ========  ======  ===========  =======  ===========  ========================  ========================
 
-core_clk reaches 24,178 registers and hclk 134 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 62.2 ps at SS, 53.2 ps at TT and 50.2 ps at FF, and the hclk ones 7.3 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 10's figure is given with its sign-off (runs, Run 10).
+core_clk reaches 24,184 registers and hclk 135 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 75.1 ps at SS, 68.2 ps at TT and 64.5 ps at FF, and the hclk ones 5.9 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 11's figure is given with its sign-off (runs, Run 11).
 
 What the parent must balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,13 +150,13 @@ Scan
 =========  =================================================================================
 Item       Value
 =========  =================================================================================
-Chains     16, of 1,512 to 1,526 flip-flops (0.92% apart) in run 10, from the scan stitching
+Chains     16, of 1,507 to 1,526 flip-flops (1.25% apart) in run 11, from the scan stitching
            stage's report (``build/pea/reports/scan_stitch.txt``)
-Chain 0    starts with the 133 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
+Chain 0    starts with the 134 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
            lockup latch clocked by hclk (``scan_lockup_latch``), then core flip-flops
 Not in     the two stages of ``pea_reset_sync``
-Port wire  at most 50.9 um from ``scan_in`` to its chain's first flip-flop and 56.1 um from
-           the last flip-flop to ``scan_out``, in run 10
+Port wire  at most 45.4 um from ``scan_in`` to its chain's first flip-flop and 71.5 um from
+           the last flip-flop to ``scan_out``, in run 11
 Budgets    2.0 ns in and out at 10 ns against core_clk, minimum 0
 =========  =================================================================================
 
@@ -180,20 +180,20 @@ Checking the views
 
 ``make check-views`` loads each committed view once. The abstract is read in OpenROAD with the ASAP7 technology LEF: it must hold macro ``pea`` of class BLOCK, every signal pin on M4 to M7 on its own edge, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9 and a free notch. Each timing model is read in OpenSTA, linked under a one-instance wrapper, and timed against the budgets above with the outside registers on virtual clocks at the mean arrival of its ``_clocks.sdc``: every budgeted port needs a setup and a hold path. The pins of every model must equal the abstract's, by name and direction. With ``VIEWS_FAULT=lef`` the abstract loses pin ``pix_valid``, and with ``VIEWS_FAULT=liberty`` the SS func model is cut in half; the check must then fail.
 
-The worst port slack of the models of run 10, from that check:
+The worst port slack of the models of run 11, from that check:
 
 ================  ===========================  =========================
 Model             Worst setup slack            Worst hold slack
 ================  ===========================  =========================
-pea_func_SS.lib   149.6 ps at ``res_ready``    52.7 ps at ``hresetn``
-pea_func_TT.lib   252.1 ps at ``res_ready``    31.9 ps at ``hresetn``
-pea_func_FF.lib   308.1 ps at ``res_ready``    21.5 ps at ``hresetn``
-pea_shift_SS.lib  7674.0 ps at ``scan_in[0]``  68.2 ps at ``scan_in[6]``
-pea_shift_TT.lib  7742.4 ps at ``scan_in[0]``  47.9 ps at ``scan_in[6]``
-pea_shift_FF.lib  7779.0 ps at ``scan_in[0]``  36.3 ps at ``scan_in[6]``
+pea_func_SS.lib   170.7 ps at ``res_ready``    58.1 ps at ``hresetn``
+pea_func_TT.lib   265.4 ps at ``res_ready``    36.2 ps at ``hresetn``
+pea_func_FF.lib   316.6 ps at ``res_ready``    25.1 ps at ``hresetn``
+pea_shift_SS.lib  7669.3 ps at ``scan_in[0]``  71.0 ps at ``scan_in[2]``
+pea_shift_TT.lib  7739.7 ps at ``scan_in[0]``  48.8 ps at ``scan_in[8]``
+pea_shift_FF.lib  7777.6 ps at ``scan_in[0]``  37.3 ps at ``scan_in[8]``
 ================  ===========================  =========================
 
-No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 10's models have not yet been compared with its sign-off (What is open).
+No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 11's models have not yet been compared with its sign-off (What is open).
 
 What is open
 ------------

@@ -69,6 +69,8 @@ hold-11    6        hold repair         -61.7      -108.6       +4.3    \-      
 grt-11a    6        global route        \-         \-           \-      0         \-     19,347 (synth)
 grt-11     6        global route        +18.0      0            +6.6    0         \-     19,347 (synth)
 drt-11     6        detailed route      -1.8       -1.8         +1.4    \-        0      19,347 (synth)
+eco-11     6        ECO, first round    +3.5       0            -7.0    0         0      19,347 (synth)
+eco2-11    6        ECO, second round   +3.3       0            -0.2    0         0      19,347 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -114,4 +116,6 @@ eco2-7 is the second ECO round on eco-7, run beside the sign-off groups and stop
 synth-9 to grt-9 are ``make route`` of the flow as committed in 458ed04 (the stages ran from a work tree whose Makefile was that of 77fc19d, which differs only in reporting) on the RTL with the two changes after freeze, the floorplan that gives every site to a region, placement without the timing iteration, the scan stitch along the clock tree, the designed clock tree and repair on the global routes, recorded in ``route9.rst``. The tree meets skew at both corners on placement parasitics (79.8 ps at SS, 73.7 ps at FF) and misses insertion (473.5 ps). grt-9 meets setup and hold at both corners on the global routes with no slew miss; hold figures are at FF. drt-9 routed clean in five passes and 58 min at 10 threads (peak 22.1 GB; drt-7 took 2 h 10 min and 44.6 GB at 12); after extraction hold meets at both corners, setup misses by 10.6 ps into bank 0's write inputs, and 191 pins exceed the slew limit.
 
 synth-10 to eco2-10 are run 10, ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`` from an empty build folder at commit c8c869e (``route10.rst``). Its reports equal run 9's line for line through the detailed route. eco-9t is the same first ECO round on drt-9 at 5 threads, a trial ahead of run 10's, with the same report. The first round put buffers at 83 ports, set 390 stripe members back, added 111 hold cells and 56 drive buffers, and rerouted 1,603 nets; the second added 16 hold cells and rerouted 103 nets. After the second round and extraction, setup is +22.8 ps at SS, hold +10.0 ps at FF and +23.4 ps at SS, with no slew or capacitance miss in the flow's own report. The stages to the final database took 3 h 30 min, with a peak of 28.6 GB in the ECO rounds. The sign-off of eco2-10's final database (signoff-10, ``route10.rst``) passes setup, hold and signal slew in both modes at every corner and the IR drop, and leaves the clock-pin slew open; ``make signoff`` took 5 h 47 min in all.
+
+synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL through the flow from an empty build folder at 12 threads, with the inputs of commit 8b5d647. grt-11a is the first start of its global-route stage, which stopped with EST-0104 in the first repair round after stepping 3 delay cells down; the stage's steps and hold repair now run on placement parasitics, and grt-11 is the second start. The first ECO round put buffers at 50 ports, set 661 stripe members back, added 139 hold cells and rerouted 1,954 nets; the second split one clock leaf, added 17 hold cells and 31 slew buffers and rerouted 143 nets. One hold endpoint is left 0.2 ps short at FF. The stages to the final database took 3 h 10 min, with a peak of 29.2 GB.
 
