@@ -78,17 +78,17 @@ IR-drop budget
 
 The block's sign-off checks static drop against 3% of the supply per rail at 1.25 times the power-virus power, with ideal sources at the four strap crossings of each bump landing (``signoff/pea.bumps.toml``). The power-virus load keeps every PE switching, five of the six row banks reading and the last written every cycle (specification, Power-virus program).
 
-The figures are those of run 10's sign-off (signoff-10), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
+The figures are those of run 11's sign-off (signoff-11), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
 
 =========  =============  ============  ===================
 Corner     Virus power    Drop, VDD     Drop, VSS
 =========  =============  ============  ===================
-TT         86.0 mW        1.55%         1.38%
-SS         83.5 mW        1.72%         1.67%
-FF         95.6 mW        1.57%         1.26%
+TT         85.9 mW        1.41%         1.37%
+SS         83.5 mW        1.71%         1.67%
+FF         95.5 mW        1.21%         1.19%
 =========  =============  ============  ===================
 
-The worst drop lies at bank 0's supply pins and in the column west of it. At 1.25 times the power-virus power the drop is 2.15% (VDD) and 2.09% (VSS) at SS, the worst corner, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.85 points of VDD and 0.91 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power.
+The worst drop lies at bank 0's supply pins. At 1.25 times the power-virus power the drop is 2.14% (VDD) and 2.09% (VSS) at SS, the worst corner, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.86 points of VDD and 0.91 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power.
 
 Clocks
 ------
@@ -198,7 +198,7 @@ No port path of the models misses in either mode. On eco-7's views the shift mod
 What is open
 ------------
 
-- The views come from run 10's final database, which is not signed off. Its sign-off passes setup, hold and signal slew in both modes at every corner, and IR drop, and leaves the clock-pin slew open (70.2 ps at TT on 13 pins of the loader against 60 ps). Skew meets its limit (68.6 ps at SS) and insertion misses it (357.2 ps at SS against 350 ps). Details are in the run record (runs, Run 10).
+- The views come from run 11's final database, which is not signed off. Its sign-off passes setup in both modes at every corner, signal slew and IR drop. Hold misses by 0.2 ps at FF on one scan input inside a PE, and the clock-pin slew at TT is 66.1 ps on 14 pins against 60 ps. Skew misses its limit at SS (80.5 ps against 80 ps) and insertion misses it (378.8 ps at SS against 350 ps). Details are in the run record (runs, Run 11).
 - In shift, OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the shift models are written with ``scan_en`` held at 1 on the scan flip-flops' select pins alone and the clock gates left free. The signed-off shift SDC holds the port itself.
 - On eco-7 the shift models' hold slack at ``scan_in`` was 37 to 47 ps better than sign-off's flat figure on the same database (Checking the views). Until the cause is traced, a parent must take the scan inputs' hold from the block's sign-off and not from the models.
 - The abstract has no antenna figures on its pins. A parent net that reaches a pin on a long wire must be checked for antennas on the merged layout.

@@ -117,5 +117,5 @@ synth-9 to grt-9 are ``make route`` of the flow as committed in 458ed04 (the sta
 
 synth-10 to eco2-10 are run 10, ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`` from an empty build folder at commit c8c869e (``route10.rst``). Its reports equal run 9's line for line through the detailed route. eco-9t is the same first ECO round on drt-9 at 5 threads, a trial ahead of run 10's, with the same report. The first round put buffers at 83 ports, set 390 stripe members back, added 111 hold cells and 56 drive buffers, and rerouted 1,603 nets; the second added 16 hold cells and rerouted 103 nets. After the second round and extraction, setup is +22.8 ps at SS, hold +10.0 ps at FF and +23.4 ps at SS, with no slew or capacitance miss in the flow's own report. The stages to the final database took 3 h 30 min, with a peak of 28.6 GB in the ECO rounds. The sign-off of eco2-10's final database (signoff-10, ``route10.rst``) passes setup, hold and signal slew in both modes at every corner and the IR drop, and leaves the clock-pin slew open; ``make signoff`` took 5 h 47 min in all.
 
-synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL through the flow from an empty build folder at 12 threads, with the inputs of commit 8b5d647. grt-11a is the first start of its global-route stage, which stopped with EST-0104 in the first repair round after stepping 3 delay cells down; the stage's steps and hold repair now run on placement parasitics, and grt-11 is the second start. The first ECO round put buffers at 50 ports, set 661 stripe members back, added 139 hold cells and rerouted 1,954 nets; the second split one clock leaf, added 17 hold cells and 31 slew buffers and rerouted 143 nets. One hold endpoint is left 0.2 ps short at FF. The stages to the final database took 3 h 10 min, with a peak of 29.2 GB.
+synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL through the flow from an empty build folder at 12 threads, with the inputs of commit 8b5d647. grt-11a is the first start of its global-route stage, which stopped with EST-0104 in the first repair round after stepping 3 delay cells down; the stage's steps and hold repair now run on placement parasitics, and grt-11 is the second start. The first ECO round put buffers at 50 ports, set 661 stripe members back, added 139 hold cells and rerouted 1,954 nets; the second split one clock leaf, added 17 hold cells and 31 slew buffers and rerouted 143 nets. One hold endpoint is left 0.2 ps short at FF. The stages to the final database took 3 h 10 min, with a peak of 29.2 GB. Its sign-off (signoff-11, ``route11.rst``) ends in SIGNOFF FAIL with 28 checks passed: hold misses by 0.2 ps at FF on one scan input, and the clock-pin slew at TT (66.1 ps on 14 pins) stays open.
 

@@ -120,4 +120,25 @@ The worst point at both corners is bank 0's SRAM (42.5, 101.3 um), against the l
 signoff-11: the sign-off of run 11
 ----------------------------------
 
-``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12`` started the sign-off command on run 11's final database at 12:24, with the hand-off views already committed, and the IR runs at SS and FF, the scan flushes, the targets, the four-state simulation, the crossing test and the pictures beside it. The four-state simulation, the crossing test, both scan flushes and the IR runs passed, and the targets failed on skew and insertion (above).
+``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12`` ran on run 11's final database from 12:24, with the hand-off views already committed, so its hand-off step found them up to date. Beside the command ran the IR runs at SS and FF, the scan flushes, the targets, the four-state simulation, the crossing test and the pictures. The command's line per check is in ``run11/signoff_summary.txt``. Its verdict::
+
+    SIGNOFF FAIL pea (not signed off): 28 passed; failed: slack; open: clocks; not applicable: frozen, antenna, levels, record
+
+- ``slack`` fails on ``hold/func/FF`` and ``hold/shift/FF``: -0.2 ps on one scan input, ``gen_row[2].u_row.gen_pe[2].u_pe.base_opr_reg/SI`` from ``b_select[25]_reg``, 1 of 51,667 endpoints. The func row was in ``signoff/pending`` when the command read it. The shift row was written after the command's timing reports showed the same miss in shift, and counts as a failure in this run.
+- ``clocks`` is open on its pending row: the clock-pin slew at TT is 66.1 ps at ``gen_row[0].u_row.r1_candidate[3]_reg/CLK``, 14 of 24,319 pins over 60 ps, in both modes.
+- ``lock`` passes, since the run started in the project's checkout, and ``rebuilt`` passes 13 of 13 on the committed views.
+
+Slack from the command's timing reports (worst of every path group):
+
+=====  ======  ============  ============
+Mode   Corner  Setup         Hold
+=====  ======  ============  ============
+func   SS      +3.3 ps       +23.2 ps
+func   TT      +224.5 ps     +16.3 ps
+func   FF      +283.7 ps     -0.2 ps
+shift  SS      +4,891.9 ps   +23.2 ps
+shift  TT      +4,913.8 ps   +15.9 ps
+shift  FF      +4,926.5 ps   -0.2 ps
+=====  ======  ============  ============
+
+At TT the command's power and IR checks read 85.9 mW at the power-virus load and a drop of 1.41% (VDD) and 1.37% (VSS), worst at bank 0's SRAM, against 2.4%; the maps are ``run11/ir_tt_VDD.png`` and ``run11/ir_tt_VSS.png`` (``make ir-maps``). The command ran from 12:24 to 14:06, and the project's steps of ``scripts/signoff.sh`` ended with 9 passed and 2 failed: the command, and the targets on skew and insertion. The figures of the command are in ``signoff.csv`` (its ``--record``).
