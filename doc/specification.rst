@@ -413,7 +413,7 @@ Host reset
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear take ``hresetn`` through one register, so a request can still be launched at the first hclk edge after the assertion. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, has reached that register before any launch. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear, and the slave's state and first-cycle flag that decide the launch, take ``hresetn`` through one register, so all of them see an assertion at the same edge, and a request can still be launched at the first hclk edge after the assertion. While that register reads the reset, the state steps as from idle, so an access in the first cycle after release is taken. ``ahb_hreadyout`` and the response take ``hresetn`` directly, and read high and OKAY from the first edge of the reset. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, has reached that register before any launch. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
 
 Crossing
 ~~~~~~~~
@@ -473,6 +473,13 @@ side stays in reset for 16 cycles after the release    held fields, so the core 
                                                        showed that the clock tree's copies of the two gates split the
                                                        groups again, and that a host reset's clear could change a
                                                        request under a core just out of a short reset
+The slave's state and first-cycle flag take            An ``hresetn`` assertion close to an hclk edge could reset
+``hresetn`` through the register that enables the      some of the state and first-cycle flip-flops at that edge while
+launch                                                 the launch's register saw it only at the next, so the launch
+                                                       trusted a state that no single view of the reset gave. The core
+                                                       then performed the previous write again, or a write with the
+                                                       data of the write before it (the crossing test's ``skew`` case
+                                                       fails on the RTL before the change)
 =====================================================  ================================================================
 
-The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes the outcome of an access that a reset meets, and moves the core-ready flag from the 3rd to the 20th ``core_clk`` edge after ``core_rst_n`` rises.
+The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes the outcome of an access that a reset meets, and moves the core-ready flag from the 3rd to the 20th ``core_clk`` edge after ``core_rst_n`` rises. The fourth changes the outcome of an access that a host reset meets near an edge, and no cycle of an access outside a reset.

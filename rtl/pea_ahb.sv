@@ -97,68 +97,71 @@ module pea_ahb (
   logic        write_clk;
   logic [31:0] write_data;
 
-  // hresetn reaches the launch and the clear through one register, so that every copy of the held-field
-  // gate sees the same enable at an edge. The launch waits for the second data-phase cycle, so that a
-  // reset asserted close to the address-phase edge, where the master's outputs may already be moving, is
-  // in that register before any launch.
-  logic host_run;
+  // hresetn reaches the launch, the clear and the state that decides them through one register, so that
+  // every copy of the held-field gate sees the same enable at an edge and the launch never trusts a state
+  // that only some of its flip-flops reset. While that register reads low, the state steps as from IDLE,
+  // so the address phase of an access in the first cycle after release is taken. The launch waits for the
+  // second data-phase cycle, so that a reset asserted close to the address-phase edge, where the master's
+  // outputs may already be moving, is in that register before any launch. hreadyout and hresp, which
+  // decide no launch, also take hresetn directly, so the bus sees idle and OKAY from the first edge.
+  logic       host_run;
+  logic [1:0] current;
 
   always_ff @(posedge hclk) begin
     host_run <= hresetn;
   end
 
+  assign current = host_run ? state : IDLE;
   assign idle = req_toggle == ack_level;
   assign launch = host_run && state == WAIT && !first && ready && idle;
   assign answered = hresetn && state == BUSY && ready && idle;
 
   always_ff @(posedge hclk) begin
-    if (!hresetn) begin
-      state <= IDLE;
-      first <= 1'b0;
-      hreadyout <= 1'b1;
-      hresp <= 1'b0;
-    end else begin
-      first <= state == IDLE && accept && legal;
-      case (state)
-        IDLE: begin
-          if (accept && legal) begin
-            state <= WAIT;
-            hreadyout <= 1'b0;
-            hresp <= 1'b0;
-          end else if (accept) begin
-            state <= ERROR;
-            hreadyout <= 1'b0;
-            hresp <= 1'b1;
-          end else begin
-            hreadyout <= 1'b1;
-            hresp <= 1'b0;
-          end
+    first <= current == IDLE && accept && legal;
+    case (current)
+      IDLE: begin
+        if (accept && legal) begin
+          state <= WAIT;
+          hreadyout <= 1'b0;
+          hresp <= 1'b0;
+        end else if (accept) begin
+          state <= ERROR;
+          hreadyout <= 1'b0;
+          hresp <= 1'b1;
+        end else begin
+          state <= IDLE;
+          hreadyout <= 1'b1;
+          hresp <= 1'b0;
         end
-        ERROR: begin
+      end
+      ERROR: begin
+        state <= IDLE;
+        hreadyout <= 1'b1;
+      end
+      WAIT: begin
+        if (!ready) begin
+          state <= ERROR;
+          hresp <= 1'b1;
+        end else if (launch) begin
+          state <= BUSY;
+        end
+      end
+      default: begin
+        if (!ready) begin
+          state <= ERROR;
+          hresp <= 1'b1;
+        end else if (idle && resp_error) begin
+          state <= ERROR;
+          hresp <= 1'b1;
+        end else if (idle) begin
           state <= IDLE;
           hreadyout <= 1'b1;
         end
-        WAIT: begin
-          if (!ready) begin
-            state <= ERROR;
-            hresp <= 1'b1;
-          end else if (launch) begin
-            state <= BUSY;
-          end
-        end
-        default: begin
-          if (!ready) begin
-            state <= ERROR;
-            hresp <= 1'b1;
-          end else if (idle && resp_error) begin
-            state <= ERROR;
-            hresp <= 1'b1;
-          end else if (idle) begin
-            state <= IDLE;
-            hreadyout <= 1'b1;
-          end
-        end
-      endcase
+      end
+    endcase
+    if (!hresetn) begin
+      hreadyout <= 1'b1;
+      hresp <= 1'b0;
     end
   end
 
