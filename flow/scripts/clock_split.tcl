@@ -105,8 +105,15 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
     set low_mid [lindex $low [expr {[llength $low] / 2}] 0]
     set high_mid [lindex $high [expr {[llength $high] / 2}] 0]
     set far [expr {abs($low_mid - $driver_at) > abs($high_mid - $driver_at) ? $low : $high}]
-    set middle [lindex $far [expr {[llength $far] / 2}]]
-    lassign $middle - x y
+    # the new driver stands at the centre of the clock pins that it takes
+    set x 0
+    set y 0
+    foreach entry $far {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set x [expr {$x / [llength $far]}]
+    set y [expr {$y / [llength $far]}]
 
     incr count
     set name clkbuf_split_$count

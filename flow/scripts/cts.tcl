@@ -118,10 +118,12 @@ foreach driver [concat {*}[dict values $leaf_drivers] $fabric_drivers] {
   }
 }
 
-# legalize
+# legalize; members pushed out of their stripe go back inside it (stripe_return.tcl) before the sizing
 set saved_regions [lift_regions]
 detailed_placement
 restore_regions $saved_regions
+source $script_dir/stripe_return.tcl
+set returned [dict merge [return_stripe_members 40] [return_stripe_members 400]]
 
 # propagated clocks; the SDC is read again so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -154,14 +156,18 @@ set target [clock_fit $fabric_drivers $leaf_masters 0.5 65]
 puts $handle [format "fabric leaf drivers: %d, sized to %.1f ps at the flip-flops" [llength $fabric_drivers] $target]
 set sizing_time [expr {[clock seconds] - $start_time - $build_time}]
 
-# legalize what the sizing widened
+# legalize what the sizing widened, and set members back inside their stripe again
 set saved_regions [lift_regions]
 detailed_placement
 restore_regions $saved_regions
+set returned [dict merge $returned [return_stripe_members 40] [return_stripe_members 400]]
+check_placement -verbose
 estimate_parasitics -placement
 
 # structure and cells
 puts $handle "clock gates [llength $gates] and [llength $fabric_gates] with $::clock_gate_copies copies"
+puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
+  [dict size $returned] [expr {$::stripe_return_move / double($dbu)}]]
 dict for {region drivers} $leaf_drivers {
   lassign [dict get $taps $region] tap x y
   puts $handle [format "  %s: %d leaf drivers, tap %s at (%.1f, %.1f) um" $region [llength $drivers] [$tap getName] \

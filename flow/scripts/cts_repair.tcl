@@ -41,12 +41,18 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 set outside [restore_regions $saved_regions]
+source $script_dir/stripe_return.tcl
+set returned [dict merge [return_stripe_members 40] [return_stripe_members 400]]
+set return_move [expr {$::stripe_return_move / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+check_placement -verbose
 set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 set handle [open $report_dir/cts_timing.txt a]
 puts $handle "after repair: setup wns [format %.1f [sta::worst_slack -max -corner ss]] ps, tns [format %.1f [sta::total_negative_slack -max -corner ss]] ps, hold wns ff [format %.1f [sta::worst_slack -min -corner ff]] ps, ss [format %.1f [sta::worst_slack -min -corner ss]] ps"
 puts $handle "cells outside their region after legalization: $outside"
+puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
+  [dict size $returned] $return_move]
 close $handle
 report_clock_latency -clocks core_clk >> $report_dir/cts_latency.txt
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \

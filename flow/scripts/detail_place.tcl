@@ -22,8 +22,14 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
-# members that legalization moved out of their region are counted in the report
+# members that legalization moved out of their region are counted in the report, and go back inside it on
+# free sites (stripe_return.tcl) before the clock tree is built: a flip-flop set back only at the ECO stood
+# up to 67 um from the clock driver that the tree had placed beside it, and was among the latest sinks
 set outside [restore_regions $saved_regions]
+source [file dirname [file normalize [info script]]]/stripe_return.tcl
+set returned [dict merge [return_stripe_members 40] [return_stripe_members 400]]
+set return_move [expr {$::stripe_return_move / double([$block getDbUnitsPerMicron])}]
+check_placement -verbose
 foreach net {VDD VSS} {
   utl::teeStringBegin
   check_power_grid -net $net -dont_require_terminals
@@ -49,6 +55,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts $handle "cells outside their region after legalization: $outside"
+puts $handle [format "stripe members set back inside their stripe on free sites: %d, the largest move %.1f um" \
+  [dict size $returned] $return_move]
 puts $handle [format "slvt share %.1f%% (%d of %d cells)" [expr {100.0 * $slvt / $cells}] $slvt $cells]
 close $handle
 report_checks -path_delay max -corner ss -group_path_count 20 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} \

@@ -207,6 +207,7 @@ set before [list [sta::worst_slack -max -corner ss] [sta::total_negative_slack -
 # allowed within its share. Legalizing a thousand hold buffers leaves new misses, so a second round
 # repairs those without the margin, which would otherwise keep the repair busy on endpoints it cannot mend.
 source $script_dir/hold_fix.tcl
+source $script_dir/stripe_return.tcl
 file delete $report_dir/global_route_hold_fix.txt
 proc repair_round {round title hold_margin} {
   global route_setup_repair report_dir outside cts_hold_setup_margin
@@ -240,6 +241,10 @@ proc repair_round {round title hold_margin} {
   detailed_placement
   check_placement -verbose
   set outside [restore_regions $saved_regions]
+  # members pushed out of their stripe go back inside it on free sites (stripe_return.tcl)
+  set returned [dict merge [return_stripe_members 40] [return_stripe_members 400]]
+  set outside "$outside, of which [dict size $returned] set back inside on free sites"
+  check_placement -verbose
   set overflow [route_and_count $report_dir/global_route_congestion_repair.rpt $title -end_incremental]
   if {$overflow > 0} {
     error "global route $title overflows by $overflow, see $report_dir/global_route_congestion_repair.rpt"
