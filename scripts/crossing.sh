@@ -23,9 +23,9 @@ iverilog -g2012 -gno-assertions -o "$out/sim.vvp" -s pea_crossing_tb \
   "${rtl[@]}" tests/crossing/pea_crossing_tb.sv > "$out/compile.log" 2>&1 \
   || { cat "$out/compile.log"; echo "crossing: compile failed"; exit 1; }
 
-# both tests run, and each needs its pass line, no fail line and a clean exit
+# every test runs, and each needs its pass line, no fail line and a clean exit
 status=0
-for test in response replay; do
+for test in response replay skew; do
   log="$out/$test.log"
   rc=0
   timeout 300 vvp -n "$out/sim.vvp" "+test=$test" > "$log" 2>&1 || rc=$?

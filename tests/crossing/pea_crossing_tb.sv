@@ -12,14 +12,19 @@ module pea_crossing_tb;
 
   localparam logic [11:0] REG_START_PC = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h010;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h018;
 
   localparam logic [2:0] SIZE_WORD = 3'd2;
+  localparam logic [1:0] SLAVE_IDLE = 2'd0;
   localparam logic [1:0] SLAVE_WAIT = 2'd2;
   localparam logic [1:0] SLAVE_BUSY = 2'd3;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
   localparam int ABANDONED = 2;
+
+  localparam int ACKNOWLEDGE_EDGE = 0;
+  localparam int ADDRESS_EDGE = 1;
 
   // ports
   logic core_clk;
@@ -430,6 +435,270 @@ module pea_crossing_tb;
     note($sformatf("%0d host resets, %0d held loads, %0d captures in the core", resets, launches, captures));
   endtask
 
+  // host register writes performed by the core, address above data
+  typedef logic [43:0] register_write;
+
+  register_write core_writes [$];
+
+  always @(posedge core_clk) begin
+    if (monitoring && dut.rst_n === 1'b1 && dut.u_control.host_write === 1'b1)
+      core_writes.push_back({dut.u_control.access_addr, 2'b00, dut.u_control.access_wdata});
+  end
+
+  function automatic string write_name(input register_write write);
+    string name;
+    if (write[43:32] == REG_START_PC)
+      name = "START_PC";
+    else if (write[43:32] == REG_IRQ_ENABLE)
+      name = "IRQ_ENABLE";
+    else
+      name = $sformatf("%h", write[43:32]);
+    return $sformatf("%s=0x%0h", name, write[31:0]);
+  endfunction
+
+  // early flip-flops of the slave
+  // The dut takes hresetn after the edge and the early copy before it. A flip-flop that sees the reset
+  // early is given the early copy's value after that edge and samples on its own from the next one.
+  logic [1:0] deposit_state;
+  logic deposit_first;
+  logic deposit_host_run;
+  bit deposit_shown [2][4];
+  int deposit_changes [2];
+
+  function automatic void check_lockstep();
+    if (dut.u_ahb.state !== early.u_ahb.state || dut.u_ahb.first !== early.u_ahb.first
+        || dut.u_ahb.host_run !== early.u_ahb.host_run || dut.u_ahb.ready !== early.u_ahb.ready
+        || ahb_hreadyout !== early_hreadyout)
+      fatal($sformatf("early copy out of step before the host reset (state %b %b, first %b %b, host_run %b %b)",
+                      dut.u_ahb.state, early.u_ahb.state, dut.u_ahb.first, early.u_ahb.first,
+                      dut.u_ahb.host_run, early.u_ahb.host_run));
+  endfunction
+
+  function automatic string edge_name(input int point);
+    if (point == ACKNOWLEDGE_EDGE)
+      return "acknowledge";
+    return "address";
+  endfunction
+
+  function automatic void show_deposit(input int point, input int flop, input string name, input logic late,
+                                       input logic early_value, input logic taken);
+    if (late !== early_value)
+      deposit_changes[point]++;
+    if (late !== early_value && !deposit_shown[point][flop]) begin
+      deposit_shown[point][flop] = 1'b1;
+      note($sformatf("%s edge: %s %b seeing the reset late, %b early, %b after the deposit", edge_name(point), name,
+                     late, early_value, taken));
+    end
+  endfunction
+
+  task automatic deposit_early(input int point, input logic [2:0] early_set, input bit host_run_early);
+    logic [1:0] state_late;
+    logic first_late;
+    logic host_run_late;
+    state_late = dut.u_ahb.state;
+    first_late = dut.u_ahb.first;
+    host_run_late = dut.u_ahb.host_run;
+
+    if (early_set[2])
+      dut.u_ahb.state[1] = early.u_ahb.state[1];
+    if (early_set[1])
+      dut.u_ahb.state[0] = early.u_ahb.state[0];
+    if (early_set[0])
+      dut.u_ahb.first = early.u_ahb.first;
+    if (host_run_early)
+      dut.u_ahb.host_run = early.u_ahb.host_run;
+
+    deposit_state[1] = early_set[2] ? early.u_ahb.state[1] : state_late[1];
+    deposit_state[0] = early_set[1] ? early.u_ahb.state[0] : state_late[0];
+    deposit_first = early_set[0] ? early.u_ahb.first : first_late;
+    deposit_host_run = host_run_early ? early.u_ahb.host_run : host_run_late;
+    if (early_set[2])
+      show_deposit(point, 0, "state[1]", state_late[1], early.u_ahb.state[1], dut.u_ahb.state[1]);
+    if (early_set[1])
+      show_deposit(point, 1, "state[0]", state_late[0], early.u_ahb.state[0], dut.u_ahb.state[0]);
+    if (early_set[0])
+      show_deposit(point, 2, "first", first_late, early.u_ahb.first, dut.u_ahb.first);
+    if (host_run_early)
+      show_deposit(point, 3, "host_run", host_run_late, early.u_ahb.host_run, dut.u_ahb.host_run);
+    check_deposit("after the deposit");
+  endtask
+
+  function automatic void check_deposit(input string when);
+    if (dut.u_ahb.state !== deposit_state || dut.u_ahb.first !== deposit_first
+        || dut.u_ahb.host_run !== deposit_host_run)
+      fatal($sformatf("%s: state %b, first %b, host_run %b, expected %b, %b, %b", when, dut.u_ahb.state,
+                      dut.u_ahb.first, dut.u_ahb.host_run, deposit_state, deposit_first, deposit_host_run));
+  endfunction
+
+  // reset a few ps before the edge, which the dut sees after it
+  task automatic skew_reset(input real reset_edge, input int point, input logic [2:0] early_set,
+                            input bit host_run_early);
+    check_lockstep();
+    host_reset_n = 1'b0;
+    @(posedge hclk);
+    if ($realtime - reset_edge > 0.0005 || reset_edge - $realtime > 0.0005 || hresetn !== 1'b1)
+      fatal($sformatf("host reset not between the early copy and the dut at the edge at %0.3f ns", reset_edge));
+    #(SETTLE);
+    deposit_early(point, early_set, host_run_early);
+    @(negedge hclk);
+    check_deposit("before the next edge");
+  endtask
+
+  // Every write whose request was toggled before the reset is performed exactly once. The write whose
+  // address phase the reset meets is performed once with its own data or not at all. Undefined data is
+  // allowed only for a reset asserted in the data phase, which no run does, so START_PC must read back
+  // as the host's last write or, at the address edge, the one before it.
+  task automatic skew_run(input int point, input int offset, input logic [2:0] early_set, input bit host_run_early);
+    register_write expected [3];
+    logic [31:0] rdata;
+    int response;
+    int captures_before;
+    int waits;
+    real reset_edge;
+    string names [4] = '{"state[1]", "state[0]", "first", "host_run"};
+    string early_names;
+    string late_names;
+    string run;
+    string problems;
+
+    early_names = "";
+    late_names = "";
+    for (int i = 0; i < 4; i++) begin
+      if (i < 3 ? early_set[2 - i] : host_run_early)
+        early_names = {early_names, " ", names[i]};
+      else
+        late_names = {late_names, " ", names[i]};
+    end
+    run = $sformatf("%s edge, reset %0d ps before it,", edge_name(point), offset);
+    if (early_names != "")
+      run = {run, early_names, " early"};
+    if (early_names != "" && late_names != "")
+      run = {run, ","};
+    if (late_names != "")
+      run = {run, late_names, " late"};
+    expected[0] = {REG_START_PC, 32'h33};
+    expected[1] = {REG_IRQ_ENABLE, 32'h05};
+    expected[2] = {REG_START_PC, point == ACKNOWLEDGE_EDGE ? 32'h55 : 32'h77};
+    core_writes.delete();
+    captures_before = captures;
+
+    expect_okay(1'b1, REG_START_PC, expected[0][31:0], rdata, "START_PC write");
+    expect_okay(1'b1, REG_IRQ_ENABLE, expected[1][31:0], rdata, "IRQ_ENABLE write");
+
+    // reset at the edge that ends the address phase of the last write
+    if (point == ADDRESS_EDGE) begin
+      ahb_address(1'b1, REG_START_PC);
+      reset_edge = $realtime + HCLK_PERIOD / 2.0;
+      #(reset_edge - offset / 1000.0 - $realtime);
+      if (dut.u_ahb.state !== SLAVE_IDLE || ahb_hready !== 1'b1 || dut.u_ahb.ready !== 1'b1 || hresetn !== 1'b1)
+        fatal($sformatf("%s: slave not taking the address phase", run));
+      skew_reset(reset_edge, point, early_set, host_run_early);
+      ahb_data(1'b1, REG_START_PC, expected[2][31:0], rdata, response);
+    end
+
+    // reset at the edge where the acknowledge of the last write leaves the synchronizer
+    if (point == ACKNOWLEDGE_EDGE) begin
+      fork
+        ahb_access(1'b1, REG_START_PC, expected[2][31:0], rdata, response);
+        begin
+          waits = 0;
+          do begin
+            @(posedge hclk);
+            reset_edge = $realtime + HCLK_PERIOD;
+            #(SETTLE);
+            waits++;
+            if (waits > 100)
+              fatal($sformatf("%s: acknowledge of the last write never seen", run));
+          end while (dut.u_ahb.state !== SLAVE_BUSY || dut.u_ahb.u_ack_sync.meta === dut.u_ahb.ack_level);
+          #(reset_edge - offset / 1000.0 - $realtime);
+          if (dut.u_ahb.state !== SLAVE_BUSY || dut.u_ahb.u_ack_sync.meta === dut.u_ahb.ack_level
+              || hresetn !== 1'b1)
+            fatal($sformatf("%s: acknowledge not about to leave the synchronizer", run));
+          skew_reset(reset_edge, point, early_set, host_run_early);
+        end
+      join
+    end
+
+    if (response != ABANDONED)
+      fatal($sformatf("%s: last write ended with response %0d before the host reset", run, response));
+    repeat (3) @(posedge hclk);
+    @(negedge hclk);
+    host_reset_n = 1'b1;
+
+    // both copies idle, then START_PC read back
+    waits = 0;
+    while (dut.u_ahb.req_toggle !== dut.u_ahb.ack_level || dut.u_control.ack_toggle !== dut.u_ahb.ack_level
+           || early.u_ahb.req_toggle !== early.u_ahb.ack_level
+           || early.u_control.ack_toggle !== early.u_ahb.ack_level) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 100)
+        fatal($sformatf("%s: crossing never idle after the host reset", run));
+    end
+    ahb_access(1'b0, REG_START_PC, 32'd0, rdata, response);
+
+    problems = "";
+    for (int i = 0; i < core_writes.size(); i++) begin
+      register_write write;
+      register_write other;
+      bit repeated;
+      bit foreign;
+      write = core_writes[i];
+      if (i < 3 && write == expected[i])
+        continue;
+      repeated = 1'b0;
+      foreign = 1'b0;
+      for (int j = 0; j < i; j++)
+        repeated |= core_writes[j] == write;
+      for (int j = 0; j < 3; j++) begin
+        other = expected[j];
+        foreign |= write[31:0] == other[31:0];
+      end
+      if (repeated)
+        problems = {problems, "; ", write_name(write), " performed twice"};
+      else if (foreign)
+        problems = {problems, "; ", write_name(write), " carries another write's data"};
+      else
+        problems = {problems, "; ", write_name(write), " not written by the host"};
+    end
+    if (core_writes.size() < (point == ACKNOWLEDGE_EDGE ? 3 : 2))
+      problems = {problems, $sformatf("; %0d of the toggled writes performed", core_writes.size())};
+    if (captures - captures_before != core_writes.size() + 1)
+      problems = {problems, $sformatf("; %0d captures in the core for %0d writes and one read", captures - captures_before,
+                                      core_writes.size())};
+    if (response != OKAY || (rdata !== expected[2][31:0] && (point == ACKNOWLEDGE_EDGE || rdata !== expected[0][31:0])))
+      problems = {problems, $sformatf("; START_PC reads 0x%0h with response %0d, expected 0x%0h%s", rdata, response,
+                                      expected[2][31:0], point == ACKNOWLEDGE_EDGE ? "" : " or 0x33")};
+    if (problems != "") begin
+      string performed;
+      performed = "";
+      foreach (core_writes[i])
+        performed = {performed, i == 0 ? "" : ", ", write_name(core_writes[i])};
+      fail($sformatf("%s%s (core writes %s)", run, problems, performed));
+    end
+  endtask
+
+  // host reset near an hclk edge reaching the slave's flip-flops at that edge or the next
+  task automatic skew_test;
+    int offsets [3] = '{2, 12, 25};
+    int runs;
+
+    foreach (offsets[i]) begin
+      for (int host_run_early = 0; host_run_early < 2; host_run_early++) begin
+        for (int early_set = 0; early_set < 8; early_set++) begin
+          for (int point = ACKNOWLEDGE_EDGE; point <= ADDRESS_EDGE; point++) begin
+            skew_run(point, offsets[i], early_set, host_run_early);
+            runs++;
+          end
+        end
+      end
+    end
+    note($sformatf("%0d host resets, %0d and %0d early flip-flops that differed at the acknowledge and address edges",
+                   runs, deposit_changes[ACKNOWLEDGE_EDGE], deposit_changes[ADDRESS_EDGE]));
+    if (deposit_changes[ACKNOWLEDGE_EDGE] == 0 || deposit_changes[ADDRESS_EDGE] == 0)
+      fail("no early flip-flop differed from its late value");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
@@ -438,6 +707,8 @@ module pea_crossing_tb;
       response_test();
     else if (test_name == "replay")
       replay_test();
+    else if (test_name == "skew")
+      skew_test();
     else
       fatal($sformatf("unknown test '%s'", test_name));
     repeat (4) @(negedge hclk);
