@@ -140,7 +140,7 @@ Resets
 
 ``hresetn`` (host domain, ``hclk``) is asserted asynchronously and must be released synchronously to ``hclk`` by the AMBA system, within the AHB input budget of 1.1 ns; it has no synchronizer in the block. An access in the first ``hclk`` cycle after its release is taken.
 
-The two resets are independent and may be released in either order. The request toggle has a defined value only after a host reset that spans two hclk edges at which the core-ready bit reads low, so a four-state simulation needs the resets to overlap by about four hclk cycles after ``core_rst_n`` falls. In silicon any start value is followed by the core. Until the core is ready, seen through the core-ready synchronizer on the hclk side, every AHB access to the core ends with ERROR, and an access in flight when ``core_rst_n`` falls ends with ERROR and may have taken effect, unless the core answers it at the first ``core_clk`` edge after the assertion. What each reset alone clears, and the outcome of each access across a reset, are in the specification (Clocks and resets) and the interface reference (Where requests meet). For scan, both resets are applied and released before shifting and stay deasserted during shift.
+The two resets are independent and may be released in either order. The request toggle has a defined value only after a host reset that spans two hclk edges at which the core-ready bit reads low, so a four-state simulation needs the resets to overlap by about four hclk cycles after ``core_rst_n`` falls. In silicon any start value is followed by the core. Until the core is ready, seen through the core-ready synchronizer on the hclk side, every AHB access to the core ends with ERROR, and an access in flight when ``core_rst_n`` falls ends with ERROR and may have taken effect, unless its acknowledge reaches the hclk side before the core-ready bit falls there. What each reset alone clears, and the outcome of each access across a reset, are in the specification (Clocks and resets) and the interface reference (Where requests meet). For scan, both resets are applied and released before shifting and stay deasserted during shift.
 
 Scan
 ----

@@ -153,13 +153,15 @@ Two writes to one register from the host and the   The core event (loader, seque
 core in one cycle (``IRQ_STATUS``, ``CTRL.ARM``,   write: an event in the same cycle as a clearing write stays
 ``BANK_REQ``)                                      set, and run after load clears ARM and the BANK_REQ bits
                                                    it hands back.
-``core_rst_n`` asserted during an AHB access       ERROR unless already answered; the access may have taken
+``core_rst_n`` asserted during an AHB access       ERROR unless its acknowledge reached the hclk side before
+                                                   the core-ready bit fell there; the access may have taken
                                                    effect. OKAY always means performed.
 ``hresetn`` asserted during an AHB access          A toggled request completes in the core; the response is
                                                    discarded. A write not yet toggled may be lost or carry
                                                    undefined data. The next access waits for the crossing.
-Access in the first hclk cycle after ``hresetn``   Taken normally.
-rises
+Access in the first hclk cycle after ``hresetn``   Taken normally. After a reset held at one edge that
+rises                                              missed ``ahb_hreadyout``, it waits one cycle, or for the
+                                                   access in progress if the reset missed the slave.
 Access in the first hclk cycle after               ERROR until core ready is seen, then normal.
 ``core_rst_n`` rises                               The core is ready at the 20th ``core_clk`` edge
                                                    after the rise (21st if the rise meets the reset

@@ -399,21 +399,21 @@ Core reset
 * returns every bank to the array and clears the loaded flags, ``ARM``, ``REFILL``, ``START_PC``, the interrupt status and enables, and the framing error,
 * clears the loader (the beat in progress and the transpose buffer are lost), which then holds ``pix_ready`` low until a bank is granted and takes the next beat as the first of a row,
 * clears the reducer: a pass being collected or drained is lost, all four slots are free, and the pass number restarts at 0,
-* ends an AHB access to the core that is in flight with an ERROR response, unless the core answers it at the first ``core_clk`` edge after the assertion, and answers later ones with ERROR until the core is ready again.
+* ends an AHB access to the core that is in flight with an ERROR response, unless its acknowledge reaches the hclk side before the core-ready bit falls there, and answers later ones with ERROR until the core is ready again.
 
 SRAM contents are kept: the chip enables of the SRAMs are gated by the synchronized reset, so no SRAM is written from the cycle the reset is asserted. A word written at the edge where the assertion arrives may be left undefined, since the enable can then change within the SRAM's setup window. PE data registers have no reset and keep their values, which no visible output shows before a program writes them. The hclk side is not affected.
 
 Host reset
 ~~~~~~~~~~
 
-``hresetn`` is asserted asynchronously and released synchronously to ``hclk``, as the AMBA system provides. It acts as a synchronous reset of the AHB slave, with no synchronizer delay, so the address phase of an access in the first cycle after release is taken. A host reset alone:
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``, as the AMBA system provides. It resets ``ahb_hreadyout``, the response, the read data and ``irq`` synchronously, and reaches the slave's state through one register, so the address phase of an access in the first cycle after release is taken. A host reset alone:
 
 * returns the slave to idle with ``ahb_hreadyout`` high and OKAY, and clears ``irq`` until the next synchronized interrupt level arrives,
 * leaves the crossing's request toggle, held address and held data unchanged, so the core never sees a corrupted or false request,
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear, and the slave's state and first-cycle flag that decide the launch, take ``hresetn`` through one register, so all of them see an assertion at the same edge, and a request can still be launched at the first hclk edge after the assertion. While that register reads the reset, the state steps as from idle, so an access in the first cycle after release is taken. ``ahb_hreadyout`` and the response take ``hresetn`` directly, and read high and OKAY from the first edge of the reset. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, has reached that register before any launch. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear, and the slave's state and first-cycle flag, take ``hresetn`` through one register. ``ahb_hreadyout`` takes it directly, and since it is low in every state but idle, a high ``ahb_hreadyout`` outside idle also shows a reset. While either of the two shows a reset, the state steps as from idle and no request is launched, so the launch never trusts a state that only some of its flip-flops reset. A request can still be launched at the first hclk edge after the assertion if neither has seen it yet. ``ahb_hreadyout`` and the response each read high and OKAY from the first edge at which their own flip-flop sees the reset. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, and held to the next edge, has reached both before any launch. A reset held low at two or more hclk edges reaches every flip-flop of the slave. One held at a single edge and asserted close to it can miss some of them. If it misses ``ahb_hreadyout`` alone, the access in the first cycle after release waits one cycle. If it misses both that flip-flop and the register, the slave completes the access in progress as if there had been no reset, and the master's first access waits for it. In neither case does the core perform an access twice or with another access's data. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
 
 Crossing
 ~~~~~~~~
@@ -475,11 +475,15 @@ side stays in reset for 16 cycles after the release    held fields, so the core 
                                                        request under a core just out of a short reset
 The slave's state and first-cycle flag take            An ``hresetn`` assertion close to an hclk edge could reset
 ``hresetn`` through the register that enables the      some of the state and first-cycle flip-flops at that edge while
-launch                                                 the launch's register saw it only at the next, so the launch
-                                                       trusted a state that no single view of the reset gave. The core
+launch, and step as from idle while that register      the launch's register saw it only at the next, so the launch
+or ``ahb_hreadyout`` shows a reset                     trusted a state that no single view of the reset gave. The core
                                                        then performed the previous write again, or a write with the
                                                        data of the write before it (the crossing test's ``skew`` case
-                                                       fails on the RTL before the change)
+                                                       fails on the RTL before the change). A review of the first form
+                                                       showed that a reset held at one edge and seen by
+                                                       ``ahb_hreadyout`` alone let the bus take an access that the
+                                                       slave ignored, and the core then wrote its address with the
+                                                       abandoned write's data
 =====================================================  ================================================================
 
 The first two changes alter no port-visible cycle or value. The first moves a register from the row into the PE, at the same pipeline stage. The third changes the outcome of an access that a reset meets, and moves the core-ready flag from the 3rd to the 20th ``core_clk`` edge after ``core_rst_n`` rises. The fourth changes the outcome of an access that a host reset meets near an edge, and no cycle of an access outside a reset.

@@ -99,11 +99,12 @@ module pea_ahb (
 
   // hresetn reaches the launch, the clear and the state that decides them through one register, so that
   // every copy of the held-field gate sees the same enable at an edge and the launch never trusts a state
-  // that only some of its flip-flops reset. While that register reads low, the state steps as from IDLE,
-  // so the address phase of an access in the first cycle after release is taken. The launch waits for the
-  // second data-phase cycle, so that a reset asserted close to the address-phase edge, where the master's
-  // outputs may already be moving, is in that register before any launch. hreadyout and hresp, which
-  // decide no launch, also take hresetn directly, so the bus sees idle and OKAY from the first edge.
+  // that only some of its flip-flops reset. hreadyout takes hresetn directly, as the bus needs, and is low
+  // in every state but IDLE, so a high hreadyout outside IDLE can only be a reset that it saw first. While
+  // either register shows a reset, the state steps as from IDLE, so an access that the bus takes in the
+  // first cycle after release is taken here too. The launch waits for the second data-phase cycle, so that
+  // a reset asserted close to the address-phase edge, where the master's outputs may already be moving, is
+  // in one of the two registers before any launch.
   logic       host_run;
   logic [1:0] current;
 
@@ -111,10 +112,10 @@ module pea_ahb (
     host_run <= hresetn;
   end
 
-  assign current = host_run ? state : IDLE;
+  assign current = host_run && !hreadyout ? state : IDLE;
   assign idle = req_toggle == ack_level;
-  assign launch = host_run && state == WAIT && !first && ready && idle;
-  assign answered = hresetn && state == BUSY && ready && idle;
+  assign launch = current == WAIT && !first && ready && idle;
+  assign answered = hresetn && current == BUSY && ready && idle;
 
   always_ff @(posedge hclk) begin
     first <= current == IDLE && accept && legal;
