@@ -401,3 +401,48 @@ The specification as changed after the first crossing review was reviewed again,
      - minor
      - Wording: the specification admits it. The SRAM enables are not taken from a registered reset.
      - Not covered.
+
+Review of the host reset's state path
+-------------------------------------
+
+The slave's state and first-cycle flag were changed after freeze to take ``hresetn`` through the launch's register, so that an assertion close to an edge cannot leave the launch trusting a state that only some of its flip-flops reset. The first form of that change was reviewed by a reviewer who had only the requirements, the changed specification and the RTL. The reviewer's benches ran two instances of the design, one seeing ``hresetn`` 30 ps later, and gave chosen flip-flops of the slave the late instance's value after the reset edge: 640 runs of a write with resets held at one or two edges, at five points of the access, with every early and late set of ``host_run``, ``state``, ``first``, ``ahb_hreadyout`` and ``ahb_hresp``, and 384 runs of the core reset. The design was changed after the review (Z1, Z3), and the same sweep was run again on the changed RTL. Identifiers Z are this review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - A reset held at one edge reaches ``ahb_hreadyout`` but not ``host_run``. The slave stays in WAIT with ``ahb_hreadyout`` high, so the bus takes the master's first access after release, which the slave ignores and ends OKAY with no wait state. The launch then sends that access's address with the abandoned write's data (``IRQ_ENABLE`` written with 0x77 instead of 0x1a). With a core reset just after, a one-cycle ERROR appears.
+     - serious
+     - ``ahb_hreadyout`` is low in every state but idle, so the state steps as from idle, and nothing is launched or answered, while ``host_run`` or ``ahb_hreadyout`` shows a reset. The review's sweep then passes 320 of 320 runs with two-edge resets, and its one-edge runs show no corrupted, repeated or lost access.
+     - ``make crossing`` (``single``, ``double``): fails on the RTL of the first form, passes now.
+   * - Z2
+     - A reset held at one edge reaches ``host_run`` but not ``ahb_hreadyout``. The master's first access after release sees ``ahb_hready`` low for one cycle and is taken one cycle late. If the reset misses both, the slave completes the access in progress and the first access waits for it, up to six cycles.
+     - minor
+     - No change. Both are legal AHB-Lite wait states, and no access is lost or changed. The specification and the interface reference state them.
+     - ``make crossing`` (``single``) accepts the wait and checks that the access is performed once with its own data.
+   * - Z3
+     - ``ahb_hrdata`` loads a discarded response after a host reset with no access since, when the reset meets the edge at which a read's acknowledge arrives.
+     - minor
+     - The read-data gate opens only on the answer in the state as the launch sees it.
+     - ``make crossing`` (``single``, ``double``): fails on the RTL of the first form, passes now.
+   * - Z4
+     - The freeze table cited a ``skew`` case that the commit of the first form did not hold, and that case cannot see Z1 or Z3.
+     - minor
+     - The ``skew`` case was committed separately. The ``single`` and ``double`` tests add one-edge and two-edge resets, ``ahb_hreadyout`` and ``ahb_hresp`` among the flip-flops that see the reset early, and the read data.
+     - ``make crossing``
+   * - Z5
+     - Three sentences of Host reset were wrong: the slave no longer resets all of itself with no synchronizer delay, not every flip-flop sees an assertion at the same edge, and ``ahb_hreadyout`` and the response each go high and OKAY at the first edge at which their own flip-flop sees the reset.
+     - minor
+     - Wording corrected in the specification.
+     - Not a behaviour.
+   * - Z6
+     - The core reset's exception, an access answered at the first ``core_clk`` edge after the assertion, never reaches the bus: the core-ready bit falls on the hclk side no later than such an acknowledge arrives, and the slave tests it first, so the access ends with ERROR.
+     - minor
+     - Wording: the access ends OKAY only if its acknowledge reaches the hclk side before the core-ready bit falls there. OKAY still means performed.
+     - The review's core-reset bench. Not in ``make crossing``.

@@ -70,7 +70,7 @@ One record per transfer, in PE index order within a pass, passes in collection o
 AHB-Lite slave
 --------------
 
-The slave accepts an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer reaches the core through the crossing, so its data phase has wait states (about 5 hclk cycles). Write data is taken in the first data-phase cycle, and the request is launched no earlier than the end of the second. An ERROR response takes two cycles, as AHB-Lite requires. Only word accesses at word-aligned addresses are served.
+The slave accepts an address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY. Every other transfer reaches the core through the crossing, so its data phase has wait states (about 5 hclk cycles). Write data is taken in the first data-phase cycle, and the request is launched no earlier than the end of the second. An ERROR response takes two cycles, as AHB-Lite requires. Only word accesses at word-aligned addresses are served. ``ahb_hrdata`` takes the core's response once the acknowledge has crossed, at the edge that begins the last cycle of the data phase, or the first cycle of an ERROR response, and holds it until the next acknowledge arrives. A host reset clears it.
 
 Register map
 ~~~~~~~~~~~~

@@ -25,7 +25,7 @@ iverilog -g2012 -gno-assertions -o "$out/sim.vvp" -s pea_crossing_tb \
 
 # every test runs, and each needs its pass line, no fail line and a clean exit
 status=0
-for test in response replay skew; do
+for test in response replay skew single double; do
   log="$out/$test.log"
   rc=0
   timeout 300 vvp -n "$out/sim.vvp" "+test=$test" > "$log" 2>&1 || rc=$?

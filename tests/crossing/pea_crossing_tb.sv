@@ -6,9 +6,15 @@ module pea_crossing_tb;
   localparam real HCLK_PERIOD = 2.5;
   localparam real SETTLE = 0.01;
   localparam real RUN_LIMIT = 20000.0;
+  localparam real SWEEP_RUN_LIMIT = 80000.0;
 
   // the dut sees hresetn this much later than its held gate's enable does
   localparam real HRESETN_SKEW = 0.030;
+
+  // hresetn falls this long before an hclk edge and rises this long after one
+  localparam real RESET_LEAD = 0.010;
+  localparam real RESET_TRAIL = 0.020;
+  localparam int CORE_RESET_CYCLES = 8;
 
   localparam logic [11:0] REG_START_PC = 12'h004;
   localparam logic [11:0] REG_STATUS = 12'h010;
@@ -16,6 +22,7 @@ module pea_crossing_tb;
 
   localparam logic [2:0] SIZE_WORD = 3'd2;
   localparam logic [1:0] SLAVE_IDLE = 2'd0;
+  localparam logic [1:0] SLAVE_ERROR = 2'd1;
   localparam logic [1:0] SLAVE_WAIT = 2'd2;
   localparam logic [1:0] SLAVE_BUSY = 2'd3;
 
@@ -25,6 +32,9 @@ module pea_crossing_tb;
 
   localparam int ACKNOWLEDGE_EDGE = 0;
   localparam int ADDRESS_EDGE = 1;
+  localparam int FIRST_DATA_EDGE = 2;
+  localparam int SECOND_DATA_EDGE = 3;
+  localparam int ACKNOWLEDGE_ENTRY_EDGE = 4;
 
   // ports
   logic core_clk;
@@ -113,8 +123,13 @@ module pea_crossing_tb;
   endfunction
 
   initial begin
-    #(RUN_LIMIT);
-    fatal($sformatf("watchdog: run exceeds %0.0f ns", RUN_LIMIT));
+    string name;
+    real limit;
+    limit = RUN_LIMIT;
+    if ($value$plusargs("test=%s", name) && (name == "single" || name == "double"))
+      limit = SWEEP_RUN_LIMIT;
+    #(limit);
+    fatal($sformatf("watchdog: run exceeds %0.0f ns", limit));
   end
 
   // clocks
@@ -359,10 +374,18 @@ module pea_crossing_tb;
   wire early_res_last;
   wire [15:0] early_scan_out;
 
+  // the single and double tests use a lighter copy of the slave, so this instance's clocks stop in them
+  logic early_clocks;
+  wire early_core_clk;
+  wire early_hclk;
+
+  assign early_core_clk = core_clk && early_clocks;
+  assign early_hclk = hclk && early_clocks;
+
   pea early (
-    .core_clk     (core_clk),
+    .core_clk     (early_core_clk),
     .core_rst_n   (core_rst_n),
-    .hclk         (hclk),
+    .hclk         (early_hclk),
     .hresetn      (host_reset_n),
     .pix_valid    (1'b0),
     .pix_data     (128'd0),
@@ -475,9 +498,13 @@ module pea_crossing_tb;
   endfunction
 
   function automatic string edge_name(input int point);
-    if (point == ACKNOWLEDGE_EDGE)
-      return "acknowledge";
-    return "address";
+    case (point)
+      ACKNOWLEDGE_EDGE: return "acknowledge";
+      ADDRESS_EDGE: return "address";
+      FIRST_DATA_EDGE: return "first data-phase";
+      SECOND_DATA_EDGE: return "second data-phase";
+      default: return "acknowledge-entry";
+    endcase
   endfunction
 
   function automatic void show_deposit(input int point, input int flop, input string name, input logic late,
@@ -699,9 +726,461 @@ module pea_crossing_tb;
       fail("no early flip-flop differed from its late value");
   endtask
 
+  // Second slave for the single and double tests. It sees the undelayed reset and the dut's core, so it matches the
+  // dut's slave up to the reset edge. It has no core of its own and its launches after a reset need not
+  // match the dut's, so it is given the dut's slave flip-flops before each run.
+  pea_ahb early_slave (
+    .hclk      (hclk),
+    .hresetn   (host_reset_n),
+    .scan_en   (1'b0),
+    .hsel      (ahb_hsel),
+    .haddr     (ahb_haddr),
+    .htrans    (ahb_htrans),
+    .hwrite    (ahb_hwrite),
+    .hsize     (ahb_hsize),
+    .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
+    .hreadyout (),
+    .hresp     (),
+    .hrdata    (),
+    .irq       (),
+    .req_addr  (),
+    .req_write (),
+    .req_wdata (),
+    .req_toggle(),
+    .ack_toggle(dut.ack_toggle),
+    .resp_error(dut.resp_error),
+    .resp_rdata(dut.resp_rdata),
+    .core_ready(dut.core_ready),
+    .irq_level (dut.irq_level)
+  );
+
+  task automatic copy_slave;
+    early_slave.host_run = dut.u_ahb.host_run;
+    early_slave.state = dut.u_ahb.state;
+    early_slave.first = dut.u_ahb.first;
+    early_slave.hreadyout = dut.u_ahb.hreadyout;
+    early_slave.hresp = dut.u_ahb.hresp;
+    early_slave.hrdata = dut.u_ahb.hrdata;
+    early_slave.irq = dut.u_ahb.irq;
+    early_slave.phase_addr = dut.u_ahb.phase_addr;
+    early_slave.phase_write = dut.u_ahb.phase_write;
+    early_slave.write_data = dut.u_ahb.write_data;
+    early_slave.req_toggle = dut.u_ahb.req_toggle;
+    early_slave.req_addr = dut.u_ahb.req_addr;
+    early_slave.req_write = dut.u_ahb.req_write;
+    early_slave.req_wdata = dut.u_ahb.req_wdata;
+    early_slave.u_ack_sync.meta = dut.u_ahb.u_ack_sync.meta;
+    early_slave.u_ack_sync.q = dut.u_ahb.u_ack_sync.q;
+    early_slave.u_ready_sync.meta = dut.u_ahb.u_ready_sync.meta;
+    early_slave.u_ready_sync.q = dut.u_ahb.u_ready_sync.q;
+    early_slave.u_irq_sync.meta = dut.u_ahb.u_irq_sync.meta;
+    early_slave.u_irq_sync.q = dut.u_ahb.u_irq_sync.q;
+  endtask
+
+  // slave flip-flops that may see the reset one edge early, host_run in bit 0
+  function automatic logic [5:0] dut_flops();
+    return {dut.u_ahb.first, dut.u_ahb.state, dut.u_ahb.hresp, dut.u_ahb.hreadyout, dut.u_ahb.host_run};
+  endfunction
+
+  function automatic logic [5:0] copy_flops();
+    return {early_slave.first, early_slave.state, early_slave.hresp, early_slave.hreadyout, early_slave.host_run};
+  endfunction
+
+  function automatic string flop_name(input int flop);
+    case (flop)
+      0: return "host_run";
+      1: return "hreadyout";
+      2: return "hresp";
+      3: return "state[0]";
+      4: return "state[1]";
+      default: return "first";
+    endcase
+  endfunction
+
+  function automatic string flop_names(input logic [5:0] set);
+    string names;
+    names = "";
+    for (int i = 0; i < 6; i++) begin
+      if (set[i] && names == "")
+        names = flop_name(i);
+      else if (set[i])
+        names = {names, " ", flop_name(i)};
+    end
+    if (names == "")
+      names = "none";
+    return names;
+  endfunction
+
+  function automatic void check_copy(input string run);
+    if ({copy_flops(), early_slave.req_toggle, early_slave.ack_level, early_slave.ready}
+        !== {dut_flops(), dut.u_ahb.req_toggle, dut.u_ahb.ack_level, dut.u_ahb.ready})
+      fatal($sformatf("%s: copy of the slave out of step before the host reset (flops %b and %b)", run, copy_flops(),
+                      dut_flops()));
+  endfunction
+
+  int flop_changes [6];
+
+  task automatic take_early(input logic [5:0] early_set);
+    logic [5:0] late;
+    logic [5:0] early_values;
+    logic [5:0] taken;
+    late = dut_flops();
+    early_values = copy_flops();
+    taken = (early_set & early_values) | (~early_set & late);
+    {dut.u_ahb.first, dut.u_ahb.state, dut.u_ahb.hresp, dut.u_ahb.hreadyout, dut.u_ahb.host_run} = taken;
+    for (int i = 0; i < 6; i++) begin
+      if (early_set[i] && late[i] !== early_values[i])
+        flop_changes[i]++;
+    end
+    if (dut_flops() !== taken)
+      fatal($sformatf("slave flops %b after the deposit, expected %b", dut_flops(), taken));
+  endtask
+
+  function automatic string access_name(input logic write, input logic [11:0] address);
+    string name;
+    case (address)
+      REG_START_PC: name = "START_PC";
+      REG_STATUS: name = "STATUS";
+      REG_IRQ_ENABLE: name = "IRQ_ENABLE";
+      default: name = $sformatf("%h", address);
+    endcase
+    if (write)
+      return {name, " write"};
+    return {name, " read"};
+  endfunction
+
+  function automatic string response_name(input int response);
+    if (response == OKAY)
+      return "OKAY";
+    if (response == ERROR)
+      return "ERROR";
+    return "none";
+  endfunction
+
+  // bus rules of the single and double tests, checked after every hclk edge and collected for each run
+  bit bus_watch;
+  string run_problems;
+  bit transfer_open;
+  logic transfer_write;
+  logic [11:0] transfer_address;
+  int transfer_waits;
+  bit rdata_watch;
+  logic [31:0] rdata_kept;
+
+  function automatic void problem(input string message);
+    run_problems = {run_problems, "; ", message};
+  endfunction
+
+  always @(posedge hclk) begin
+    real edge_time;
+    logic master_reset;
+    logic slave_reset;
+    logic take;
+    logic write;
+    logic [11:0] address;
+    logic ready_before;
+    logic resp_before;
+    edge_time = $realtime;
+    master_reset = !host_reset_n;
+    slave_reset = !hresetn;
+    take = ahb_hsel && ahb_htrans[1] && ahb_hready;
+    write = ahb_hwrite;
+    address = ahb_haddr;
+    ready_before = ahb_hready;
+    resp_before = ahb_hresp;
+    #(SETTLE);
+    if (bus_watch) begin
+
+      // the master's transfer, abandoned when the master sees the reset
+      if (transfer_open && master_reset) begin
+        transfer_open = 1'b0;
+      end else if (transfer_open && ready_before) begin
+        if (transfer_waits == 0)
+          problem($sformatf("%s ended %s with no wait state at %0.3f ns", access_name(transfer_write, transfer_address),
+                            response_name(resp_before ? ERROR : OKAY), edge_time));
+        if (!transfer_write)
+          rdata_watch = 1'b0;
+        transfer_open = 1'b0;
+      end else if (transfer_open) begin
+        transfer_waits++;
+      end
+
+      // address phase, taken by the slave whenever the bus takes it
+      if (take && !master_reset) begin
+        if (dut.u_ahb.first !== 1'b1 && !(dut.u_ahb.state === SLAVE_ERROR && ahb_hreadyout === 1'b0))
+          problem($sformatf("bus took the address phase of %s at %0.3f ns, the slave did not (state %b, first %b, ahb_hreadyout %b)",
+                            access_name(write, address), edge_time, dut.u_ahb.state, dut.u_ahb.first, ahb_hreadyout));
+        transfer_open = 1'b1;
+        transfer_write = write;
+        transfer_address = address;
+        transfer_waits = 0;
+      end
+
+      // error response
+      if (ahb_hresp === 1'b1 && ahb_hreadyout === 1'b1 && !(resp_before === 1'b1 && ready_before === 1'b0))
+        problem($sformatf("ERROR response from %0.3f ns without its first cycle (ahb_hresp high with ahb_hreadyout high)",
+                          edge_time));
+
+      // read data after a host reset
+      if (slave_reset && ahb_hrdata !== 32'd0)
+        problem($sformatf("ahb_hrdata reads 0x%0h after the edge at %0.3f ns with hresetn low", ahb_hrdata, edge_time));
+      if (slave_reset)
+        rdata_kept = 32'd0;
+      if (rdata_watch && !(transfer_open && !transfer_write) && ahb_hrdata !== 32'd0 && ahb_hrdata !== rdata_kept) begin
+        problem($sformatf("ahb_hrdata loads 0x%0h at %0.3f ns, after a host reset and before any read", ahb_hrdata,
+                          edge_time));
+        rdata_kept = ahb_hrdata;
+      end
+    end
+  end
+
+  // master, from a negedge to the negedge after the data phase
+  task automatic bus_transfer(input logic write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata, output int response, output int waits);
+    int cycles;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    ahb_hwrite = write;
+    ahb_hsize = SIZE_WORD;
+    cycles = 0;
+    while (ahb_hready !== 1'b1) begin
+      @(negedge hclk);
+      cycles++;
+      if (cycles > 100)
+        fatal($sformatf("address phase of %s never taken", access_name(write, address)));
+    end
+    @(negedge hclk);
+    ahb_idle_bus();
+    if (write)
+      ahb_hwdata = wdata;
+    waits = 0;
+    while (ahb_hready !== 1'b1) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 200)
+        fatal($sformatf("%s never completes", access_name(write, address)));
+    end
+    rdata = ahb_hrdata;
+    response = ahb_hresp ? ERROR : OKAY;
+    @(negedge hclk);
+  endtask
+
+  // The master abandons its transfer at the reset, drives IDLE while hresetn is low and starts a write in
+  // the first cycle after release. Its HWDATA has no reset, so the abandoned write's data stays on the bus
+  // until the next write's data phase.
+  task automatic reset_run(input logic write, input int point, input int edges, input logic [5:0] early_set,
+                           input bit core_reset, input int index, output bit missed);
+    register_write expected [2];
+    int performed [2];
+    int minimum [2];
+    logic [31:0] rdata;
+    logic [31:0] readback;
+    logic [31:0] allowed;
+    int response;
+    int readback_response;
+    int waits;
+    int count;
+    real edge_time;
+    bit at_reset;
+    string run;
+
+    run = $sformatf("%s, %s edge, %0d-edge reset", access_name(write, write ? REG_START_PC : REG_STATUS),
+                    edge_name(point), edges);
+    if (core_reset)
+      run = {run, " and a core reset"};
+    run = {run, ", early ", flop_names(early_set)};
+    expected[0] = {REG_START_PC, index[15:0], 16'h0077};
+    expected[1] = {REG_IRQ_ENABLE, index[15:0], 16'h001a};
+    minimum[0] = write && (point == ACKNOWLEDGE_EDGE || point == ACKNOWLEDGE_ENTRY_EDGE);
+    minimum[1] = !core_reset;
+    missed = 1'b0;
+
+    // both slaves idle
+    waits = 0;
+    while (dut.u_ahb.state !== SLAVE_IDLE || ahb_hreadyout !== 1'b1 || dut.u_ahb.req_toggle !== dut.u_ahb.ack_level
+           || dut.u_control.ack_toggle !== dut.u_ahb.ack_level || transfer_open) begin
+      @(negedge hclk);
+      waits++;
+      if (waits > 100)
+        fatal($sformatf("%s: slave never idle before the run", run));
+    end
+    copy_slave();
+    core_writes.delete();
+    run_problems = "";
+
+    // access until the reset point
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = write ? REG_START_PC : REG_STATUS;
+    ahb_hwrite = write;
+    ahb_hsize = SIZE_WORD;
+    edge_time = $realtime + HCLK_PERIOD / 2.0;
+    count = 0;
+    forever begin
+      #(edge_time - RESET_LEAD - $realtime);
+      if (point == ACKNOWLEDGE_ENTRY_EDGE)
+        at_reset = dut.u_ahb.state === SLAVE_BUSY && dut.u_control.ack_toggle !== dut.u_ahb.u_ack_sync.meta;
+      else if (point == ACKNOWLEDGE_EDGE)
+        at_reset = dut.u_ahb.state === SLAVE_BUSY && dut.u_ahb.u_ack_sync.meta !== dut.u_ahb.ack_level;
+      else
+        at_reset = count == point - ADDRESS_EDGE;
+      if (at_reset)
+        break;
+      @(negedge hclk);
+
+      // The acknowledge can toggle within the lead before an edge, so the entry edge is missed. The run is
+      // repeated a cycle later, which moves the core clock's phase by a quarter of its period.
+      if (count > 0 && !transfer_open) begin
+        missed = 1'b1;
+        if (run_problems != "")
+          fail({run, run_problems});
+        @(negedge hclk);
+        return;
+      end
+      if (count == 0) begin
+        ahb_idle_bus();
+        if (write)
+          ahb_hwdata = expected[0][31:0];
+      end
+      count++;
+      edge_time += HCLK_PERIOD;
+      if (count > 100)
+        fatal($sformatf("%s: reset point never reached", run));
+    end
+
+    // host reset
+    check_copy(run);
+    host_reset_n = 1'b0;
+    @(posedge hclk);
+    if ($realtime - edge_time > 0.0005 || edge_time - $realtime > 0.0005 || hresetn !== 1'b1)
+      fatal($sformatf("%s: host reset not between the copy and the dut at the edge at %0.3f ns", run, edge_time));
+    #(SETTLE / 2.0);
+    take_early(early_set);
+
+    // a one-edge reset that misses host_run and ahb_hreadyout lets the slave finish the access in progress
+    rdata_kept = ahb_hrdata;
+    rdata_watch = edges > 1 || early_set[0] || early_set[1];
+    if (edges == 1) begin
+      #(RESET_TRAIL - SETTLE / 2.0);
+      host_reset_n = 1'b1;
+    end
+    @(negedge hclk);
+    ahb_idle_bus();
+    if (write && point == ADDRESS_EDGE)
+      ahb_hwdata = expected[0][31:0];
+    if (edges > 1) begin
+      @(posedge hclk);
+      #(RESET_TRAIL);
+      host_reset_n = 1'b1;
+      @(negedge hclk);
+    end
+    if (core_reset) begin
+      core_rst_n = 1'b0;
+      fork
+        begin
+          repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join_none
+    end
+
+    // first write after release and its read-back
+    bus_transfer(1'b1, REG_IRQ_ENABLE, expected[1][31:0], rdata, response, waits);
+    if (core_reset) begin
+      wait (core_rst_n === 1'b1);
+      wait_core_ready();
+    end
+    bus_transfer(1'b0, REG_IRQ_ENABLE, 32'd0, readback, readback_response, waits);
+    rdata_watch = 1'b0;
+
+    // writes the core performed, a toggled request once and an untoggled one at most once
+    performed = '{0, 0};
+    foreach (core_writes[i]) begin
+      register_write performed_write;
+      string source;
+      performed_write = core_writes[i];
+      if (write && performed_write == expected[0]) begin
+        performed[0]++;
+      end else if (performed_write == expected[1]) begin
+        performed[1]++;
+      end else begin
+        source = "not a write of this run";
+        for (int j = write ? 0 : 1; j < 2; j++) begin
+          if (performed_write[31:0] == expected[j][31:0])
+            source = {"the data of ", write_name(expected[j])};
+        end
+        problem($sformatf("core writes %s, %s", write_name(performed_write), source));
+      end
+    end
+    for (int j = write ? 0 : 1; j < 2; j++) begin
+      if (performed[j] > 1 || performed[j] < minimum[j])
+        problem($sformatf("%s performed %0d times", write_name(expected[j]), performed[j]));
+    end
+
+    // responses and read-back
+    allowed = response == OKAY ? 32'(expected[1][4:0]) : 32'd0;
+    if (!core_reset && response != OKAY)
+      problem($sformatf("IRQ_ENABLE write after release ends %s", response_name(response)));
+    if (readback_response != OKAY || readback !== allowed)
+      problem($sformatf("IRQ_ENABLE reads back 0x%0h %s, expected 0x%0h OKAY", readback,
+                        response_name(readback_response), allowed));
+
+    if (run_problems != "") begin
+      string writes;
+      writes = "none";
+      foreach (core_writes[i]) begin
+        if (i == 0)
+          writes = write_name(core_writes[i]);
+        else
+          writes = {writes, ", ", write_name(core_writes[i])};
+      end
+      fail($sformatf("%s%s (core writes %s)", run, run_problems, writes));
+    end
+  endtask
+
+  // host reset held at one or two hclk edges near each point of a write and a read
+  task automatic edge_reset_test(input int edges);
+    int points [5] = '{ADDRESS_EDGE, FIRST_DATA_EDGE, SECOND_DATA_EDGE, ACKNOWLEDGE_ENTRY_EDGE, ACKNOWLEDGE_EDGE};
+    int runs;
+    int repeats;
+    bit missed;
+    string changes;
+
+    bus_watch = 1'b1;
+    for (int early_set = 0; early_set < 64; early_set++) begin
+      for (int write = 1; write >= 0; write--) begin
+        foreach (points[i]) begin
+          do begin
+            reset_run(write, points[i], edges, early_set, 1'b0, runs + repeats, missed);
+            repeats += missed;
+          end while (missed);
+          runs++;
+        end
+      end
+
+      // a core reset right after release
+      if (edges == 1) begin
+        reset_run(1'b1, ADDRESS_EDGE, edges, early_set, 1'b1, runs + repeats, missed);
+        runs++;
+      end
+    end
+    bus_watch = 1'b0;
+
+    changes = $sformatf("%s %0d", flop_name(0), flop_changes[0]);
+    for (int i = 1; i < 6; i++)
+      changes = {changes, $sformatf(", %s %0d", flop_name(i), flop_changes[i])};
+    note($sformatf("%0d host resets, %0d runs repeated for an acknowledge that entered within the lead, early flip-flops that differed: %s",
+                   runs, repeats, changes));
+    if (flop_changes[0] == 0 || flop_changes[1] == 0)
+      fail("no early host_run or hreadyout differed from its late value");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "none";
+    early_clocks = test_name != "single" && test_name != "double";
     power_on();
     if (test_name == "response")
       response_test();
@@ -709,6 +1188,10 @@ module pea_crossing_tb;
       replay_test();
     else if (test_name == "skew")
       skew_test();
+    else if (test_name == "single")
+      edge_reset_test(1);
+    else if (test_name == "double")
+      edge_reset_test(2);
     else
       fatal($sformatf("unknown test '%s'", test_name));
     repeat (4) @(negedge hclk);
