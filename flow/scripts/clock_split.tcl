@@ -6,7 +6,7 @@
 # run read 83.1 ps at TT at u_loader.transpose[804]_reg/CLK against the 60 ps clock-pin limit, 22 pins over,
 # all on such leaves. Here the sinks of each such leaf are cut in two at the median along the leaf's longer
 # side; the half farther from the leaf buffer moves to a copy of that buffer, which is driven from the same
-# net and set at its half's median, so that the clock passes the same number of buffers to every flip-flop.
+# net and set at the centre of its half, so that the clock passes the same number of buffers to every flip-flop.
 #
 # A leaf is split when its worst clock-pin slew, over the loaded corners, is above slew_limit_ps and its
 # sinks span more than span_limit_um along the longer side; with a negative slew_limit_ps, every leaf over
