@@ -370,10 +370,32 @@ module pea_tb;
   logic data_phase;
   logic error_first;
   int host_reset_edges;
+  logic hrdata_sampled;
+  logic [31:0] prev_hrdata;
+  logic prev_hresetn;
+  int hrdata_loads;
+  int hrdata_clears;
 
   always begin
     @(negedge hclk);
     #(HCLK_PERIOD / 2.0 - SAMPLE_MARGIN);
+
+    // read data moves only with a response or in host reset
+    if (hrdata_sampled && ahb_hrdata !== prev_hrdata) begin
+      if (!prev_hresetn) begin
+        if (ahb_hrdata !== 32'd0)
+          fail($sformatf("ahb_hrdata took %h at an edge in host reset", ahb_hrdata));
+        hrdata_clears++;
+      end else if (data_phase && (ahb_hreadyout || ahb_hresp)) begin
+        hrdata_loads++;
+      end else begin
+        fail($sformatf("ahb_hrdata changed from %h to %h before the response", prev_hrdata, ahb_hrdata));
+      end
+    end
+    hrdata_sampled = 1'b1;
+    prev_hrdata = ahb_hrdata;
+    prev_hresetn = hresetn;
+
     if (!hresetn) begin
       if (host_reset_edges > 0) begin
         if (!ahb_hreadyout || ahb_hresp)
@@ -402,6 +424,7 @@ module pea_tb;
 
   // AHB master
   int ahb_toggles;
+  int ahb_reads;
 
   task automatic ahb_idle_bus;
     ahb_hsel = 1'b0;
@@ -452,6 +475,8 @@ module pea_tb;
     response = ahb_hresp ? ERROR : OKAY;
     if (response == OKAY)
       ahb_toggles++;
+    if (response == OKAY && !write)
+      ahb_reads++;
   endtask
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] value);
@@ -1619,7 +1644,13 @@ module pea_tb;
     data_phase = 1'b0;
     error_first = 1'b0;
     host_reset_edges = 0;
+    hrdata_sampled = 1'b0;
+    prev_hrdata = 32'd0;
+    prev_hresetn = 1'b0;
+    hrdata_loads = 0;
+    hrdata_clears = 0;
     ahb_toggles = 0;
+    ahb_reads = 0;
     pass_number = 0;
     inflight_response = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1650,6 +1681,10 @@ module pea_tb;
     idle_cycles(20);
     if (expect_head != expect_tail)
       fail($sformatf("%0d expected records never drained", expect_tail - expect_head));
+    note($sformatf("ahb_hrdata took %0d responses and %0d clears in %0d reads", hrdata_loads, hrdata_clears,
+                   ahb_reads));
+    if (ahb_reads > 0 && hrdata_loads == 0)
+      fail("ahb_hrdata took no response in any read");
     finish_run();
   end
 
