@@ -6,7 +6,7 @@ Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip
 
 The design is **not signed off**. Run 11 (`runs/route11.rst`) takes the RTL of the crossing's reset change through the flow from an empty build folder in the checkout, with every stage at 12 threads and the inputs of commit 8b5d647: 3 h 10 min to the final database with a peak of 29.2 GB. Its views were committed, and `make signoff SIGNOFF_RECORD=1` then ran the sign-off command and the project's own checks on that database (signoff-11). After the two ECO rounds the flow's extracted timing leaves one hold endpoint 0.2 ps short at FF; skew at SS misses 80 ps by 0.5 ps and insertion misses 350 ps by 28.8 ps. Each stands in `signoff/pending` with its figure. Its sign-off ends in SIGNOFF FAIL with 28 checks passed, lock and rebuilt among them: `slack` fails on the hold miss in shift, whose pending row was written after the command had read the list (the func row was in time), and `clocks` stands open on the clock-pin slew at TT (66.1 ps on 14 pins).
 
-The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test. Three changes since freeze, each with its reason, are listed in the specification (RTL freeze). The last, the crossing's reset handling, was reviewed twice after it was first written, and each finding is a row of `doc/design_review.rst`.
+The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test. Four changes since freeze, each with its reason, are listed in the specification (RTL freeze). The last two, the crossing's reset handling and the host reset's path to the slave's state, were reviewed after they were first written (twice and once), and each finding is a row of `doc/design_review.rst`.
 
 ## Targets
 
@@ -36,7 +36,7 @@ Figures are from run 11: its flow reports (synth-11 to eco2-11), its sign-off ru
 | NEWS transfer, accumulate add | one cycle | RTL assertions | bench | met |
 | Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | bench, rows8 | met |
 | Search after the load | 5,400 cycles | 5,315 (to the interrupt), model 5,310 | bench | met |
-| Coverage | 90% of lines and branches | 708 of 708 lines, 245 of 246 branches (`signoff run --only coverage`) | coverage | met |
+| Coverage | 90% of lines and branches | 707 of 707 lines, 247 of 248 branches (`signoff run --only coverage`) | coverage | met |
 | Size | about 141,000 cells at PE_ROWS = 6 (corrected estimate; the first estimate of 52,000 did not allow for the 381 flip-flops a PE needs) | 140,669 cells | synth-11 | met, see runs/sizing.rst |
 
 Runs are described in `runs/`. Figures rest on the typical-only Liberty views of the fakeram macros, so SRAM timing and power figures are estimates.
