@@ -66,7 +66,7 @@ row 4    196.56-246.62, 1.08-46.17; 193.64-246.62,              6,629 um2    3,2
 row 5    246.62-302.02, 1.08-151.47                             6,722 um2    3,312 um2    49.3%        52.0%
 =======  =====================================================  ===========  ===========  ===========  ============
 
-Run 11, with the RTL of the crossing change, derives the same regions from its own netlist: its stripe and loader edges lie up to 0.8 um east of those above, and every stripe and the loader start at 49.0% (its ``floorplan.txt``). The table keeps run 10's figures. The first density column is the floorplan's (``floorplan.txt``). The last counts every cell whose centre lies in the region after detailed placement, repair buffers included (``scripts/targets_layout.tcl`` on dpl-10's ``7_dpl.odb``). The loader's block keeps each pair clock of its transpose buffer within it: the 16 flip-flops of a pair span 66 um in half-perimeter on average and 78 um at most after dpl-7r, where the loader strip along the west edge gave 176 um and 185 um on run 7's placement. A pair's flip-flops share no data with each other, and each bit of a pixel pair is gathered with the same bit of the other pairs, so the pair's span is set by the size of the block rather than by its place in it.
+Run 11, with the RTL of the crossing change, and run 12, whose floorplan report equals run 11's, derive the same regions from their own netlists: its stripe and loader edges lie up to 0.8 um east of those above, and every stripe and the loader start at 49.0% (its ``floorplan.txt``). The table keeps run 10's figures. The first density column is the floorplan's (``floorplan.txt``). The last counts every cell whose centre lies in the region after detailed placement, repair buffers included (``scripts/targets_layout.tcl`` on dpl-10's ``7_dpl.odb``). The loader's block keeps each pair clock of its transpose buffer within it: the 16 flip-flops of a pair span 66 um in half-perimeter on average and 78 um at most after dpl-7r, where the loader strip along the west edge gave 176 um and 185 um on run 7's placement. A pair's flip-flops share no data with each other, and each bit of a pixel pair is gathered with the same bit of the other pairs, so the pair's span is set by the size of the block rather than by its place in it.
 
 Pins
 ----

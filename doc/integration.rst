@@ -113,25 +113,25 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own sign-off. ``
 Clock arrival at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 11.
+The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 12.
 
 ========  ======  ===========  =======  ===========  ========================  ========================
 Clock     Corner  Earliest     Mean     Latest       Model tree path, min      Model tree path, max
 ========  ======  ===========  =======  ===========  ========================  ========================
-core_clk  SS      265.9 ps     302.1    341.0        258.1                     349.7
-core_clk  TT      204.3        235.2    272.5        198.7                     279.5
-core_clk  FF      169.5        197.8    234.0        165.1                     240.0
-hclk      SS      58.6         61.8     64.5         54.8                      68.9
-hclk      TT      43.4         46.4     49.0         41.0                      51.8
-hclk      FF      35.5         38.3     40.9         33.6                      43.2
+core_clk  SS      264.2 ps     302.5    330.7        256.3                     341.6
+core_clk  TT      203.0        235.7    262.4        197.3                     271.6
+core_clk  FF      168.3        198.3    226.6        163.8                     235.8
+hclk      SS      58.2         62.4     64.8         54.4                      68.8
+hclk      TT      44.3         47.1     49.6         41.6                      52.5
+hclk      FF      36.9         39.1     41.6         34.7                      43.9
 ========  ======  ===========  =======  ===========  ========================  ========================
 
-core_clk reaches 24,184 registers and hclk 135 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 75.1 ps at SS, 68.2 ps at TT and 64.5 ps at FF, and the hclk ones 5.9 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 11's figure is given with its sign-off (runs, Run 11).
+core_clk reaches 24,184 registers and hclk 133 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 66.5 ps at SS, 59.4 ps at TT and 58.3 ps at FF, and the hclk ones 6.6 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 12's figure is given with its sign-off (runs, Run 12).
 
 What the parent must balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The parent's registers that talk to the block must be clocked at the block's mean register arrival, that is, the parent's tree must deliver ``core_clk`` to the block's pin the mean arrival earlier than to those registers (299 ps at SS, 196 ps at FF), and ``hclk`` 61 ps and 38 ps earlier. Timed with propagated clocks, the models' arcs already hold the tree inside, so the parent's slack is right whatever its tree does. Timed with ideal clocks, OpenSTA takes the model's clock tree path off its arcs, as if the registers sat at the pin. A parent that builds its tree with OpenROAD can read the tree paths from the models (``clock_tree_synthesis -insertion_delay``). The ``_clocks.sdc`` files give the mean arrival as ``set_clock_latency -source``: applied to a virtual clock for the outside registers, it times the models against the budgets above exactly as the block was signed off, which is how ``make check-views`` uses it.
+The parent's registers that talk to the block must be clocked at the block's mean register arrival, that is, the parent's tree must deliver ``core_clk`` to the block's pin the mean arrival earlier than to those registers (303 ps at SS, 198 ps at FF), and ``hclk`` 62 ps and 39 ps earlier. Timed with propagated clocks, the models' arcs already hold the tree inside, so the parent's slack is right whatever its tree does. Timed with ideal clocks, OpenSTA takes the model's clock tree path off its arcs, as if the registers sat at the pin. A parent that builds its tree with OpenROAD can read the tree paths from the models (``clock_tree_synthesis -insertion_delay``). The ``_clocks.sdc`` files give the mean arrival as ``set_clock_latency -source``: applied to a virtual clock for the outside registers, it times the models against the budgets above exactly as the block was signed off, which is how ``make check-views`` uses it.
 
 Resets
 ------
@@ -150,13 +150,13 @@ Scan
 =========  =================================================================================
 Item       Value
 =========  =================================================================================
-Chains     16, of 1,507 to 1,526 flip-flops (1.25% apart) in run 11, from the scan stitching
+Chains     16, of 1,514 to 1,526 flip-flops (0.79% apart) in run 12, from the scan stitching
            stage's report (``build/pea/reports/scan_stitch.txt``)
-Chain 0    starts with the 134 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
+Chain 0    starts with the 132 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
            lockup latch clocked by hclk (``scan_lockup_latch``), then core flip-flops
 Not in     the two stages of ``pea_reset_sync``
-Port wire  at most 45.4 um from ``scan_in`` to its chain's first flip-flop and 71.5 um from
-           the last flip-flop to ``scan_out``, in run 11
+Port wire  at most 44.5 um from ``scan_in`` to its chain's first flip-flop and 71.6 um from
+           the last flip-flop to ``scan_out``, in run 12
 Budgets    2.0 ns in and out at 10 ns against core_clk, minimum 0
 =========  =================================================================================
 
@@ -180,20 +180,20 @@ Checking the views
 
 ``make check-views`` loads each committed view once. The abstract is read in OpenROAD with the ASAP7 technology LEF: it must hold macro ``pea`` of class BLOCK, every signal pin on M4 to M7 on its own edge, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9 and a free notch. Each timing model is read in OpenSTA, linked under a one-instance wrapper, and timed against the budgets above with the outside registers on virtual clocks at the mean arrival of its ``_clocks.sdc``: every budgeted port needs a setup and a hold path. The pins of every model must equal the abstract's, by name and direction. With ``VIEWS_FAULT=lef`` the abstract loses pin ``pix_valid``, and with ``VIEWS_FAULT=liberty`` the SS func model is cut in half; the check must then fail.
 
-The worst port slack of the models of run 11, from that check:
+The worst port slack of the models of run 12, from that check:
 
 ================  ===========================  =========================
 Model             Worst setup slack            Worst hold slack
 ================  ===========================  =========================
-pea_func_SS.lib   170.7 ps at ``res_ready``    58.1 ps at ``hresetn``
-pea_func_TT.lib   265.4 ps at ``res_ready``    36.2 ps at ``hresetn``
-pea_func_FF.lib   316.6 ps at ``res_ready``    25.1 ps at ``hresetn``
-pea_shift_SS.lib  7669.3 ps at ``scan_in[0]``  71.0 ps at ``scan_in[2]``
-pea_shift_TT.lib  7739.7 ps at ``scan_in[0]``  48.8 ps at ``scan_in[8]``
-pea_shift_FF.lib  7777.6 ps at ``scan_in[0]``  37.3 ps at ``scan_in[8]``
+pea_func_SS.lib   162.9 ps at ``res_ready``    71.9 ps at ``ahb_hwdata[21]``
+pea_func_TT.lib   259.0 ps at ``res_ready``    45.8 ps at ``ahb_hwdata[21]``
+pea_func_FF.lib   311.4 ps at ``res_ready``    29.5 ps at ``ahb_hwdata[21]``
+pea_shift_SS.lib  7670.5 ps at ``scan_in[0]``  69.5 ps at ``scan_in[6]``
+pea_shift_TT.lib  7740.2 ps at ``scan_in[0]``  48.1 ps at ``scan_in[6]``
+pea_shift_FF.lib  7778.0 ps at ``scan_in[0]``  37.4 ps at ``scan_in[9]``
 ================  ===========================  =========================
 
-No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 11's models have not yet been compared with its sign-off (What is open).
+No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 12's models have not yet been compared with its sign-off (What is open).
 
 What is open
 ------------
