@@ -68,21 +68,21 @@ scan-stitch: global-place
 
 place: scan-stitch
 	$(call run_stage,detail_place,$(PEA_BUILD)/6_scan_stitch.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/detail_place.tcl,$(PEA_BUILD)/7_dpl.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_place.tcl)
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/detail_place.tcl,$(PEA_BUILD)/7_dpl.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_place.tcl)
 
 .PHONY: cts route eco final
 
 cts: place
-	$(call run_stage,cts,$(PEA_BUILD)/7_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/regions.tcl \
+	$(call run_stage,cts,$(PEA_BUILD)/7_dpl.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/stripe_return.tcl \
 	  $(FLOW_DIR)/scripts/clock_tree.tcl $(FLOW_DIR)/scripts/cts.tcl,$(PEA_BUILD)/8_cts_tree.odb,$(OPENROAD) $(FLOW_DIR)/scripts/cts.tcl)
 	$(call run_stage,cts_repair,$(PEA_BUILD)/8_cts_tree.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,$(PEA_BUILD)/8_cts.odb,\
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/cts_repair.tcl,$(PEA_BUILD)/8_cts.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/cts_repair.tcl)
 
 
 route: cts
 	$(call run_stage,global_route,$(PEA_BUILD)/8_cts.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/thin_rail_vias.tcl \
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/stripe_return.tcl $(FLOW_DIR)/scripts/hold_fix.tcl $(FLOW_DIR)/scripts/thin_rail_vias.tcl \
 	  $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/route_settings.tcl,$(PEA_BUILD)/9_grt.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 	$(call run_stage,detail_route,$(PEA_BUILD)/9_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \

@@ -3,7 +3,7 @@ Chattahoochee-PEA integration notes
 
 ``pea`` is a flat ASAP7 hard block of 303.102 x 202.770 um with a notch of 100.332 x 50.220 um at its northeast corner, kept free for the sensor tier's TSV landing field. It has 322 signal pins on its west and south edges, routes its signals on M2 to M7, and carries its supply on M8 and M9 meshes fed from its own VDD and VSS bumps. The core runs on ``core_clk`` (900 MHz at SS) and the AHB-Lite slave on ``hclk`` (400 MHz), which are asynchronous. The ports, the protocols and the register map are given in the interface reference (Ports, Streams, AHB-Lite slave), and the function in the specification.
 
-The figures on this page come from the views that ``make handoff`` wrote from the final database of run 11, which is the flow from an empty build folder with the inputs of commit 8b5d647, after its two ECO rounds eco-11 and eco2-11 (runs, Run 11). After extraction the flow's own report gives setup slack of +3.3 ps at SS, hold slack of -0.2 ps at FF on one endpoint and +23.2 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 11. A figure below that comes from an earlier database names it.
+The figures on this page come from the views that ``make handoff`` wrote from the final database of run 12, which is the flow from synthesis with the inputs of commit 054dc0a, after its two ECO rounds eco-12 and eco2-12 (runs, Run 12). After extraction the flow's own report gives setup slack of +5.5 ps at SS, hold slack of +10.0 ps at FF and +20.3 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 12. A figure below that comes from an earlier database names it.
 
 Views
 -----
@@ -23,7 +23,7 @@ File                                    Committed   Content
 ``pea_func.sdc``, ``pea_shift.sdc``     no          the SDC of each mode, as signed off
 ======================================  ==========  ===========================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 11's final database ``make handoff`` took about 19 minutes at 12 threads, of which about 16 went to the six model sessions. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
+ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 12's final database ``make handoff`` took about 16 minutes. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded and the parasitics read, by ``write_timing_model``. With several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the parent. The models are written from a run-time copy of the mode's SDC in which the clock ports have no driving cell, since ``write_timing_model`` counts the clock port's driving cell into every arc. Every arc therefore starts at the clock pin itself, and the parent's own clock driver adds to it.
 
@@ -78,14 +78,14 @@ IR-drop budget
 
 The block's sign-off checks static drop against 3% of the supply per rail at 1.25 times the power-virus power, with ideal sources at the four strap crossings of each bump landing (``signoff/pea.bumps.toml``). The power-virus load keeps every PE switching, five of the six row banks reading and the last written every cycle (specification, Power-virus program).
 
-The figures are those of run 11's sign-off (signoff-11), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
+The figures are those of run 12's sign-off (signoff-12), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
 
 =========  =============  ============  ===================
 Corner     Virus power    Drop, VDD     Drop, VSS
 =========  =============  ============  ===================
-TT         85.9 mW        1.41%         1.37%
+TT         85.8 mW        1.41%         1.37%
 SS         83.5 mW        1.71%         1.67%
-FF         95.5 mW        1.21%         1.19%
+FF         95.4 mW        1.21%         1.23%
 =========  =============  ============  ===================
 
 The worst drop lies at bank 0's supply pins. At 1.25 times the power-virus power the drop is 2.14% (VDD) and 2.09% (VSS) at SS, the worst corner, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.86 points of VDD and 0.91 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power.
@@ -198,7 +198,7 @@ No port path of the models misses in either mode. On eco-7's views the shift mod
 What is open
 ------------
 
-- The views come from run 11's final database, which is not signed off. Its sign-off passes setup in both modes at every corner, signal slew and IR drop. Hold misses by 0.2 ps at FF on one scan input inside a PE, and the clock-pin slew at TT is 66.1 ps on 14 pins against 60 ps. Skew misses its limit at SS (80.5 ps against 80 ps) and insertion misses it (378.8 ps at SS against 350 ps). Details are in the run record (runs, Run 11).
+- The views come from run 12's final database, which is not signed off. Its sign-off passes setup and hold in both modes at every corner, signal slew and IR drop. The clock-pin slew at TT is 60.1 ps on 1 pin against 60 ps, and insertion misses its limit (370.2 ps at SS against 350 ps). Skew is 73.7 ps at SS against 80 ps. Details are in the run record (runs, Run 12).
 - In shift, OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the shift models are written with ``scan_en`` held at 1 on the scan flip-flops' select pins alone and the clock gates left free. The signed-off shift SDC holds the port itself.
 - On eco-7 the shift models' hold slack at ``scan_in`` was 37 to 47 ps better than sign-off's flat figure on the same database (Checking the views). Until the cause is traced, a parent must take the scan inputs' hold from the block's sign-off and not from the models.
 - The abstract has no antenna figures on its pins. A parent net that reaches a pin on a long wire must be checked for antennas on the merged layout.

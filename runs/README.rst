@@ -128,5 +128,5 @@ synth-10 to eco2-10 are run 10, ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`
 
 synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL through the flow from an empty build folder at 12 threads, with the inputs of commit 8b5d647. grt-11a is the first start of its global-route stage, which stopped with EST-0104 in the first repair round after stepping 3 delay cells down; the stage's steps and hold repair now run on placement parasitics, and grt-11 is the second start. The first ECO round put buffers at 50 ports, set 661 stripe members back, added 139 hold cells and rerouted 1,954 nets; the second split one clock leaf, added 17 hold cells and 31 slew buffers and rerouted 143 nets. One hold endpoint is left 0.2 ps short at FF. The stages to the final database took 3 h 10 min, with a peak of 29.2 GB. Its sign-off (signoff-11, ``route11.rst``) ends in SIGNOFF FAIL with 28 checks passed: hold misses by 0.2 ps at FF on one scan input, and the clock-pin slew at TT (66.1 ps on 14 pins) stays open.
 
-synth-12 to eco2-12 are run 12 (``route12.rst``), the RTL of the host reset's change to the slave's state through the flow from synthesis at 12 threads, with the inputs of commit 054dc0a. Stripe members now go back inside their stripe before the tree (736 after detailed placement, by up to 74.3 um), and the ECO's clock split takes nets over 50 um. The first ECO round split the tile net ``clknet_row4_t1111``, put buffers at 54 ports, added 91 hold cells and rerouted 447 nets; the second added 8 hold cells and rerouted 57 nets. After extraction, setup is +5.5 ps at SS and hold +10.0 ps at FF and +20.3 ps at SS, with no slew or capacitance miss in the flow's report. The stages to the final database took 2 h 45 min, with a peak of 29.1 GB.
+synth-12 to eco2-12 are run 12 (``route12.rst``), the RTL of the host reset's change to the slave's state through the flow from synthesis at 12 threads, with the inputs of commit 054dc0a. Stripe members now go back inside their stripe before the tree (736 after detailed placement, by up to 74.3 um), and the ECO's clock split takes nets over 50 um. The first ECO round split the tile net ``clknet_row4_t1111``, put buffers at 54 ports, added 91 hold cells and rerouted 447 nets; the second added 8 hold cells and rerouted 57 nets. After extraction, setup is +5.5 ps at SS and hold +10.0 ps at FF and +20.3 ps at SS, with no slew or capacitance miss in the flow's report. The stages to the final database took 2 h 45 min, with a peak of 29.1 GB. Its sign-off (signoff-12, ``route12.rst``) ends in SIGNOFF OPEN with 29 checks passed: setup and hold pass in both modes at every corner, and the clock-pin slew at TT (60.1 ps on 1 pin) stays open.
 

@@ -7,7 +7,7 @@ Run 12 takes the RTL of the slave's host-reset change (specification, RTL freeze
 - A clock leaf that the ECO splits gets its new driver at the centre of the pins that it takes, rather than at the middle pin of its half along one side (``flow/scripts/clock_split.tcl``). In run 11's second round the split of ``clknet_leaf_row2_9``, whose sinks the first round had spread over 75 um, put the new driver beside two set-back flip-flops of ``gen_row[4]`` and 73 um from the third, ``gen_row[2].u_row.gen_pe[2].u_pe.base_opr_reg``. That flip-flop became the latest sink (378.8 ps) and the one hold miss (-0.2 ps at FF).
 - The ECO's clock split takes nets whose sinks span over 50 um, down from 60 (``flow/eco_settings.tcl``). After the set-back flip-flops, the latest sinks of run 11 (368 to 370 ps at SS) were the flip-flops behind the 25 clock gates of ``clknet_row4_t1111``, whose clock inputs saw 108 to 116 ps of slew at SS over a span of 54 um. On run 12's global route that net is the only one over 50 um.
 
-It ran as ``make final FLOW_THREADS=12`` with the inputs of commit 054dc0a, then ``make handoff`` and ``make views``, whose views were committed, then ``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12``, whose hand-off step found the views up to date. A first start of the same flow, on the first form of the RTL change, was stopped in global route when its review found the faults of rows Z1 and Z3 (``doc/design_review.rst``). Its tree stage is cts-12a below. Beside the run ran short simulations, the mutation and coverage checks at two threads, and the one-thread analyses below.
+It ran as ``make final FLOW_THREADS=12`` with the inputs of commit 054dc0a, in which the stages that set members back did not yet list ``stripe_return.tcl`` among their inputs (it is listed since; the stages of run 12 ran with the file's content of that commit), then ``make handoff`` and ``make views``, whose views were committed, then ``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12``, whose hand-off step found the views up to date. A first start of the same flow, on the first form of the RTL change, was stopped in global route when its review found the faults of rows Z1 and Z3 (``doc/design_review.rst``). Its tree stage is cts-12a below. Beside the run ran short simulations, the mutation and coverage checks at two threads, and the one-thread analyses below.
 
 The netlist has 140,671 cells and 19,347 um2 after synthesis, as run 11's within two cells, so the floorplan, regions and pins are those of run 11.
 
@@ -95,3 +95,57 @@ Where the clock is late
 On eco-12's extracted parasitics ``scripts/targets_clock.tcl`` reads 370.2 ps of insertion and 73.7 ps of skew at SS. The latest flip-flops are no longer set-back ones. They sit behind tile nets that drive 24 or 25 clock gates each, and the gates' clock inputs see far more slew once routed than the tree stage's estimate allowed: on drt-12, 94 ps at the gates of ``clknet_row3_t1111`` (the latest flip-flop, ``gen_row[3]`` PE 5 ``gen_rf[10].value[7]_reg``), 121.7 ps on ``clknet_row4_t0000`` and 109.9 ps on ``clknet_row4_t1111`` before its split. On drt-12, 316 flip-flops arrive after 357 ps and 3 after 370 ps.
 
 Among the tile nets, those whose every load is a clock gate route without the clock rule, since the global-route stage counts a net that drives no buffer as a leaf (``flow/scripts/global_route.tcl``): ``clknet_row4_t0000`` and ``clknet_row4_t1111`` are two of them, while ``clknet_row3_t1111`` drives a buffer too and has the rule. A trial of the global-route stage on cts-12's database with clock gates counted as tree cells gave the rule to 268 nets instead of 224, routed without overflow, and ended at +14.1 ps of setup at SS and +8.5 ps of hold at FF, but ``scripts/targets_clock.tcl`` on the two global-route databases read the same clock (416.8 and 417.2 ps of insertion, 83.7 and 84.1 ps of skew), so its effect was not judged and the change was not made. The gates on a tile net and the tile drivers' slew limit at the tree stage are the next step for insertion.
+
+Targets on the final database
+-----------------------------
+
+``scripts/targets.sh`` inside ``make signoff`` on run 12's final database:
+
+==============================  ==================  ===============  ======
+Figure                          Run 12 final        Limit            Status
+==============================  ==================  ===============  ======
+Skew at SS                      73.7 ps             80 ps            met
+Skew at FF                      66.6 ps             80 ps            met
+Insertion at SS, latest         370.2 ps            350 ps           missed
+Insertion at SS, earliest/mean  296.6 / 338.6 ps    \-               \-
+Insertion at FF, latest         252.8 ps            \-               \-
+SLVT share                      21.10%              28%              met
+Stripe utilization              52.44% to 53.43%    49% to 61%       met
+Core utilization                58.53%              51% to 64%       met
+Scan chains                     16 of 16, 0.79%     5%               met
+Pins off their edge             0                   0                met
+==============================  ==================  ===============  ======
+
+Against run 11, skew falls from 80.5 to 73.7 ps at SS and insertion from 378.8 to 370.2 ps, and hold is met at every corner. Insertion stays longer than run 10's 357.2 ps, for the cause given above, and stands in ``signoff/pending``. ``make scan-shift`` flushed every chain of the final netlist, and its fault run found the moved scan input. IR drop at the power-virus load from the sign-off command's power and IR checks run at SS and FF beside the main run:
+
+======  ========  ==========  ==========
+Corner  Power     VDD drop    VSS drop
+======  ========  ==========  ==========
+SS      83.5 mW   1.71%       1.67%
+FF      95.4 mW   1.21%       1.23%
+======  ========  ==========  ==========
+
+signoff-12: the sign-off of run 12
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12`` ran on run 12's final database from 18:41 to 20:17, with the hand-off views already committed, so its hand-off step found them up to date. The command's line per check is in ``run12/signoff_summary.txt``. Its verdict::
+
+    SIGNOFF OPEN pea (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, record
+
+- ``clocks`` is open on its pending row: the clock-pin slew at TT is 60.1 ps at ``u_loader.gen_line[0].gen_column[6].pair_value[9]_reg/CLK``, 1 of 24,317 pins over 60 ps, in both modes. Port skew passes in both modes at every corner.
+- ``slack`` passes 48 of 48 items. ``lock`` passes, since the run started in the project's checkout, and ``rebuilt`` passes 13 of 13 on the committed views.
+
+Slack from the command's timing reports (worst of every path group):
+
+=====  ======  ============  ============
+Mode   Corner  Setup         Hold
+=====  ======  ============  ============
+func   SS      +5.5 ps       +20.3 ps
+func   TT      +217.2 ps     +15.1 ps
+func   FF      +278.1 ps     +10.0 ps
+shift  SS      +4,873.2 ps   +20.3 ps
+shift  TT      +4,902.7 ps   +14.6 ps
+shift  FF      +4,919.4 ps   +10.0 ps
+=====  ======  ============  ============
+
+At TT the command's power and IR checks read 85.8 mW at the power-virus load and a drop of 1.41% (VDD) and 1.37% (VSS), worst at bank 0's SRAM, against 2.4%; the maps are ``run12/ir_tt_VDD.png`` and ``run12/ir_tt_VSS.png`` (``make ir-maps``). The project's steps of ``scripts/signoff.sh`` ended with 11 passed and 0 failed. The figures of the command are in ``signoff.csv`` (its ``--record``).

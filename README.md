@@ -2,42 +2,42 @@
 
 Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip's logic die: 6 rows of 8 SIMD processing elements, one 256 x 128 SRAM bank per row, a sequencer with a 256 x 32 program store, a window loader on a 128-bit pixel stream, a result reducer with a 256 x 64 result store on a 64-bit result stream, and an AHB-Lite control port on its own clock. It finds corners with a Harris score and tracks them by full-search block matching. It is built flat in ASAP7 for 900 MHz at the slow corner, with its own Yosys and OpenROAD flow driven by make.
 
-![Signal routing M2 to M7 of run 11's final database (make gds-picture's script at 900 px)](runs/run11/final_signal.png)
+![Signal routing M2 to M7 of run 12's final database (make gds-picture's script at 900 px)](runs/run12/final_signal.png)
 
-The design is **not signed off**. Run 11 (`runs/route11.rst`) takes the RTL of the crossing's reset change through the flow from an empty build folder in the checkout, with every stage at 12 threads and the inputs of commit 8b5d647: 3 h 10 min to the final database with a peak of 29.2 GB. Its views were committed, and `make signoff SIGNOFF_RECORD=1` then ran the sign-off command and the project's own checks on that database (signoff-11). After the two ECO rounds the flow's extracted timing leaves one hold endpoint 0.2 ps short at FF; skew at SS misses 80 ps by 0.5 ps and insertion misses 350 ps by 28.8 ps. Each stands in `signoff/pending` with its figure. Its sign-off ends in SIGNOFF FAIL with 28 checks passed, lock and rebuilt among them: `slack` fails on the hold miss in shift, whose pending row was written after the command had read the list (the func row was in time), and `clocks` stands open on the clock-pin slew at TT (66.1 ps on 14 pins).
+The design is **not signed off**. Run 12 (`runs/route12.rst`) takes the RTL of the host reset's change to the slave's state through the flow from synthesis in the checkout, with every stage at 12 threads and the inputs of commit 054dc0a: 2 h 45 min to the final database with a peak of 29.1 GB. Its views were committed, and `make signoff SIGNOFF_RECORD=1` then ran the sign-off command and the project's own checks on that database (signoff-12). Its sign-off ends in SIGNOFF OPEN with 29 checks passed, lock, rebuilt and slack among them: setup and hold pass in both modes at every corner, and `clocks` stands open on the clock-pin slew at TT (60.1 ps on 1 of 24,317 pins against 60 ps). Skew at SS is 73.7 ps against 80 ps. Insertion misses 350 ps by 20.2 ps, and is longer than run 10's 357.2 ps. Each open item stands in `signoff/pending` with its figure.
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test. Four changes since freeze, each with its reason, are listed in the specification (RTL freeze). The last two, the crossing's reset handling and the host reset's path to the slave's state, were reviewed after they were first written (twice and once), and each finding is a row of `doc/design_review.rst`.
 
 ## Targets
 
-Figures are from run 11: its flow reports (synth-11 to eco2-11), its sign-off run (signoff-11) and `scripts/targets.sh` on its final database, run inside `make signoff`.
+Figures are from run 12: its flow reports (synth-12 to eco2-12), its sign-off run (signoff-12) and `scripts/targets.sh` on its final database, run inside `make signoff`.
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | worst setup slack +3.3 ps at SS in func (sign-off), +224.5 ps at TT, +283.7 ps at FF | signoff-11 | met |
-| Hold | 0 ps at every corner | worst hold slack -0.2 ps at FF on one scan input, in func and shift; +16.3 ps at TT and +23.2 ps at SS in func; +15.9 ps at TT in shift | signoff-11 | missed by 0.2 ps at FF |
-| Fabric clock, asynchronous | 2.5 ns | no `hclk` miss in either mode | signoff-11 | met |
-| Pixel stream budget | 445 ps in and out | timed by sign-off against the SDC budgets; worst port setup slack of the func SS model 170.7 ps (`make check-views`) | signoff-11 | met |
-| Result stream budget | 555 ps in and out | as above | signoff-11 | met |
-| AHB and interrupt budget | 1.1 ns | as above; worst hold slack of the func FF model 25.1 ps at `hresetn` | signoff-11 | met |
-| Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off | signoff-11 | met but for the hold miss above |
-| Full scan | 16 chains within 5% | 16 chains of 1,507 to 1,526 flip-flops (1.25%); every chain flushed at gate level on the final netlist (`make scan-shift`, and the moved-input fault is caught) | dpl-11, final-11 | met |
-| Clock gating throughout | every enabled group | 2,163 clock gates on the final database, copies made by the tree included; 84.3% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | final-11 | met |
-| Skew in the core domain | 80 ps | 80.5 ps at SS, 69.8 ps at FF | final-11 | missed at SS |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 378.8 ps | final-11 | missed |
-| Clock-pin slew | 60 ps at TT | 66.1 ps at TT at `gen_row[0].u_row.r1_candidate[3]_reg/CLK`, 14 of 24,319 clock pins over | signoff-11 | missed |
-| SLVT share of cells | at most 28% | 21.2% | final-11 | met |
-| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um, held at its freeze size | floorplan-11 | met |
-| Starting utilization | 52% | 52.1% at the floorplan; stripes 52.4% to 53.5% on the final database, in their band of 49% to 61% | synth-11, final-11 | met |
-| Edges | pixels west; results, AHB, clocks south | no pin off its edge (`scripts/targets.sh`) | final-11 | met |
-| Layers | M1-M7 signal, M8-M9 power | routed on M2 to M7 without a DRC violation (router and sign-off drc), power grid to M9 | signoff-11 | met |
-| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.41% VDD and 1.37% VSS at TT (85.9 mW), 1.71% VDD and 1.67% VSS at SS (83.5 mW), 1.21% and 1.19% at FF (95.5 mW) | signoff-11 | met |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | worst setup slack +5.5 ps at SS in func (sign-off), +217.2 ps at TT, +278.1 ps at FF | signoff-12 | met |
+| Hold | 0 ps at every corner | worst hold slack +10.0 ps at FF, +15.1 ps at TT and +20.3 ps at SS in func; +10.0, +14.6 and +20.3 ps in shift | signoff-12 | met |
+| Fabric clock, asynchronous | 2.5 ns | no `hclk` miss in either mode | signoff-12 | met |
+| Pixel stream budget | 445 ps in and out | timed by sign-off against the SDC budgets; worst port setup slack of the func SS model 162.9 ps (`make check-views`) | signoff-12 | met |
+| Result stream budget | 555 ps in and out | as above | signoff-12 | met |
+| AHB and interrupt budget | 1.1 ns | as above; worst hold slack of the func FF model 29.5 ps at `ahb_hwdata[21]` | signoff-12 | met |
+| Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off | signoff-12 | met |
+| Full scan | 16 chains within 5% | 16 chains of 1,514 to 1,526 flip-flops (0.79%); every chain flushed at gate level on the final netlist (`make scan-shift`, and the moved-input fault is caught) | dpl-12, final-12 | met |
+| Clock gating throughout | every enabled group | 2,155 clock gates on the final database, copies made by the tree included; 84.3% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | final-12 | met |
+| Skew in the core domain | 80 ps | 73.7 ps at SS, 66.6 ps at FF | final-12 | met |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 370.2 ps | final-12 | missed |
+| Clock-pin slew | 60 ps at TT | 60.1 ps at TT at `u_loader.gen_line[0].gen_column[6].pair_value[9]_reg/CLK`, 1 of 24,317 clock pins over | signoff-12 | missed by 0.1 ps |
+| SLVT share of cells | at most 28% | 21.1% | final-12 | met |
+| Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um, held at its freeze size | floorplan-12 | met |
+| Starting utilization | 52% | 52.1% at the floorplan; stripes 52.4% to 53.4% on the final database, in their band of 49% to 61% | synth-12, final-12 | met |
+| Edges | pixels west; results, AHB, clocks south | no pin off its edge (`scripts/targets.sh`) | final-12 | met |
+| Layers | M1-M7 signal, M8-M9 power | routed on M2 to M7 without a DRC violation (router and sign-off drc), power grid to M9 | signoff-12 | met |
+| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.41% VDD and 1.37% VSS at TT (85.8 mW), 1.71% VDD and 1.67% VSS at SS (83.5 mW), 1.21% and 1.23% at FF (95.4 mW) | signoff-12 | met |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | bench | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | bench | met |
 | Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | bench, rows8 | met |
 | Search after the load | 5,400 cycles | 5,315 (to the interrupt), model 5,310 | bench | met |
 | Coverage | 90% of lines and branches | 707 of 707 lines, 247 of 248 branches (`signoff run --only coverage`) | coverage | met |
-| Size | about 141,000 cells at PE_ROWS = 6 (corrected estimate; the first estimate of 52,000 did not allow for the 381 flip-flops a PE needs) | 140,669 cells | synth-11 | met, see runs/sizing.rst |
+| Size | about 141,000 cells at PE_ROWS = 6 (corrected estimate; the first estimate of 52,000 did not allow for the 381 flip-flops a PE needs) | 140,671 cells | synth-12 | met, see runs/sizing.rst |
 
 Runs are described in `runs/`. Figures rest on the typical-only Liberty views of the fakeram macros, so SRAM timing and power figures are estimates.
 
@@ -74,11 +74,9 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Every open item of the sign-off stands in `signoff/pending` with its figure and cause. The history of earlier open items is in `runs/history.rst`.
 
-- Hold at FF: one endpoint of run 11 (`gen_row[2].u_row.gen_pe[2].u_pe.base_opr_reg`) is 0.2 ps short after the second ECO round. A third round, or a larger hold margin in the second, is the fix.
-- Clock skew at SS: 80.5 ps against 80 ps on run 11 (68.6 ps on run 10 with the same tree script); the cause on the new placement is not traced.
-- Clock insertion: 378.8 ps at SS against 350 ps (357.2 ps on run 10). Each flip-flop's clock passes nine stages; a tree of four-way nodes took 29 ps off after the tree stage but added skew (cts-10q, `runs/route10.rst`).
-- Clock-pin slew: 66.1 ps at TT against 60 ps on 14 of 24,319 pins on run 11 (70.2 ps on 13 pins on run 10).
-- The crossing's residual weaknesses found by review and not removed: an SRAM enable gated by the asynchronous reset assertion (rows X4 and Y1 of `doc/design_review.rst`), and the two reset registers that sample an asynchronous assertion, each with a cycle to resolve (X5).
+- Clock insertion: 370.2 ps at SS against 350 ps on run 12 (357.2 ps on run 10). The latest flip-flops sit behind tile nets of 24 or 25 clock gates whose clock inputs see 94 to 122 ps of slew at SS once routed; the tile drivers' load and slew limit at the tree stage are the next step (`runs/route12.rst`).
+- Clock-pin slew: 60.1 ps at TT against 60 ps on 1 of 24,317 pins on run 12 (66.1 ps on 14 pins on run 11).
+- The crossing's residual weaknesses found by review and not removed: an SRAM enable gated by the asynchronous reset assertion (rows X4 and Y1 of `doc/design_review.rst`), the two reset registers that sample an asynchronous assertion, each with a cycle to resolve (X5), and a host reset held at one edge that misses `ahb_hreadyout`, which delays the first access after release by a cycle, or until the access in progress ends if it misses the slave (Z2).
 - The grid before the hot-spot straps has no routed database: its global-route stage stopped with EST-0104 in run 10's time. The global-route change of run 11 removes that cause in the main flow, but the before grid was not routed again. Its drop figures are the estimates of `runs/ir_grid.rst`.
 - The flow's repairs load SS and FF, not TT.
 - Release 1.0 is not made; it waits for a clean `make signoff` from the checkout with the items above closed or their rows standing.
