@@ -424,7 +424,7 @@ The slave's state and first-cycle flag were changed after freeze to take ``hrese
    * - Z2
      - A reset held at one edge reaches ``host_run`` but not ``ahb_hreadyout``. The master's first access after release sees ``ahb_hready`` low for one cycle and is taken one cycle late. If the reset misses both, the slave completes the access in progress and the first access waits for it, up to six cycles.
      - minor
-     - No change. Both are legal AHB-Lite wait states, and no access is lost or changed. The specification and the interface reference state them.
+     - No change. Both are legal AHB-Lite wait states, and no access is lost or performed twice. A write that the slave completes after missing the reset carries what ``ahb_hwdata`` held in its first data-phase cycle; the master, already reset, no longer drives that data phase, so the value can be any, as the interface reference allows for a write not yet toggled. The specification and the interface reference state them.
      - ``make crossing`` (``single``) accepts the wait and checks that the access is performed once with its own data.
    * - Z3
      - ``ahb_hrdata`` loads a discarded response after a host reset with no access since, when the reset meets the edge at which a read's acknowledge arrives.

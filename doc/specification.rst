@@ -413,7 +413,7 @@ Host reset
 * leaves the core running, with all its registers,
 * leaves the acknowledge, core-ready and interrupt synchronizers running (they have no reset).
 
-An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear, and the slave's state and first-cycle flag, take ``hresetn`` through one register. ``ahb_hreadyout`` takes it directly, and since it is low in every state but idle, a high ``ahb_hreadyout`` outside idle also shows a reset. While either of the two shows a reset, the state steps as from idle and no request is launched, so the launch never trusts a state that only some of its flip-flops reset. A request can still be launched at the first hclk edge after the assertion if neither has seen it yet. ``ahb_hreadyout`` and the response each read high and OKAY from the first edge at which their own flip-flop sees the reset. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, and held to the next edge, has reached both before any launch. A reset held low at two or more hclk edges reaches every flip-flop of the slave. One held at a single edge and asserted close to it can miss some of them. If it misses ``ahb_hreadyout`` alone, the access in the first cycle after release waits one cycle. If it misses both that flip-flop and the register, the slave completes the access in progress as if there had been no reset, and the master's first access waits for it. In neither case does the core perform an access twice or with another access's data. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
+An access whose request was toggled before ``hresetn`` fell still completes in the core, and its response is discarded. A host reset asserted in the data phase of a write, before the request is toggled, may deliver that write with undefined data or not at all. The AMBA system asserts ``hresetn`` asynchronously, so an assertion close to an hclk edge can reset part of the slave at that edge and the rest at the next. After the reset a new access waits in its data phase until the crossing's request and acknowledge levels match. The crossing's launch and clear, and the slave's state and first-cycle flag, take ``hresetn`` through one register. ``ahb_hreadyout`` takes it directly, and since it is low in every state but idle, a high ``ahb_hreadyout`` outside idle also shows a reset. While either of the two shows a reset, the state steps as from idle and no request is launched, so the launch never trusts a state that only some of its flip-flops reset. A request can still be launched at the first hclk edge after the assertion if neither has seen it yet. ``ahb_hreadyout`` and the response each read high and OKAY from the first edge at which their own flip-flop sees the reset. A request is launched no earlier than the end of the second data-phase cycle, so a reset asserted close to the address-phase edge, where the master's outputs may be moving, and held to the next edge, has reached both before any launch. A reset held low at two or more hclk edges reaches every flip-flop of the slave. One held at a single edge and asserted close to it can miss some of them. If it misses ``ahb_hreadyout`` alone, the access in the first cycle after release waits one cycle. If it misses both that flip-flop and the register, the slave completes the access in progress as if there had been no reset, and the master's first access waits for it. In neither case does the core perform an access twice, or a write with data other than what ``ahb_hwdata`` carried in that write's first data-phase cycle, which after the master's reset can be any value. The request toggle and its held fields are cleared only while the core-ready bit reads low, which is while the core is in reset or held after it, or for up to three hclk edges after the core-ready flag rises. A toggle changed by a clear late in that time reaches the core after its hold has ended, as a read of CTRL whose response is discarded.
 
 Crossing
 ~~~~~~~~
