@@ -86,7 +86,7 @@ route: cts
 	  $(FLOW_DIR)/scripts/global_route.tcl $(FLOW_DIR)/route_settings.tcl,$(PEA_BUILD)/9_grt.odb,\
 	  $(OPENROAD) $(FLOW_DIR)/scripts/global_route.tcl)
 	$(call run_stage,detail_route,$(PEA_BUILD)/9_grt.odb $(FLOW_COMMON) $(FLOW_DIR)/scripts/load.tcl \
-	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/detail_route.tcl,$(PEA_BUILD)/10_drt.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
+	  $(FLOW_DIR)/scripts/regions.tcl $(FLOW_DIR)/scripts/fill.tcl $(FLOW_DIR)/scripts/detail_route.tcl $(FLOW_DIR)/route_settings.tcl,$(PEA_BUILD)/10_drt.odb,$(OPENROAD) $(FLOW_DIR)/scripts/detail_route.tcl)
 
 eco: route
 	$(call run_stage,eco_boundary,$(PEA_BUILD)/10_drt.odb $(FLOW_DIR)/scripts/boundary_touch.py,\

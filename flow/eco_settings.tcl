@@ -10,3 +10,10 @@ set eco_setup_repair 1
 # latest flip-flops but one; the span limit takes that net and no other.
 set eco_clock_split_slew 40
 set eco_clock_split_span 50
+# Tile drivers of the core tree (clock_split.tcl): any net of clock inputs whose worst load slew at SS is
+# over this (ps) gets a second driver, whatever its span; negative takes none.
+set eco_tile_split_slew 70
+# Flip-flop clock pins over this slew at SS (ps) have their clock gate or leaf buffer resized one step up;
+# negative resizes none. On run 12 the one pin over sign-off's 60 ps at TT read 78.8 ps at SS, while
+# others read up to 83.6 ps at SS and stayed within the limit at TT; 78 takes every pin of that kind.
+set eco_clock_pin_slew 78

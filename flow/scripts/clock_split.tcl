@@ -10,10 +10,30 @@
 #
 # A leaf is split when its worst clock-pin slew, over the loaded corners, is above slew_limit_ps and its
 # sinks span more than span_limit_um along the longer side; with a negative slew_limit_ps, every leaf over
-# the span is split and no slew is read (the tree stage, before timing is worth reading). Returns the names of the new buffers;
+# the span is split and no slew is read (the tree stage, before timing is worth reading).
+#
+# A tile driver of the core tree drives 24 or 25 clock gates, or gates and leaf buffers, within about 20 um,
+# and a gate's clock input loads it 2.1 fF, four times a flip-flop's. Once routed, the worst of them read 95
+# to 122 ps of slew at their gates at SS on run 12, against about 47 ps estimated at the tree stage, and
+# their flip-flops were the latest of the tree. A net whose every load is a clock input (a clock pin, or the
+# input of a buffer of the tree) and whose worst load slew is above tile_slew_limit_ps is therefore split
+# whatever its span; a negative tile_slew_limit_ps takes none. Returns the names of the new buffers;
 # ::clock_split_report lists one line a split leaf (net, sinks, span, worst slew before).
 set ::clock_split_report {}
-proc split_clock_leaves {slew_limit_ps span_limit_um} {
+# worst slew over the loaded corners at the given load pins
+proc worst_load_slew {iterms} {
+  set worst 0.0
+  foreach iterm $iterms {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "clock_split: no timing pin for $name"
+    }
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc split_clock_leaves {slew_limit_ps span_limit_um {tile_slew_limit_ps -1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set power [$block findNet VDD]
@@ -30,6 +50,9 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
       if {[$iterm getIoType] eq "OUTPUT"} {
         set driver $iterm
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks $iterm
+      } elseif {$tile_slew_limit_ps >= 0 && [string match clkbuf_* [[$iterm getInst] getName]] \
+          && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
         lappend sinks $iterm
       } else {
         set leaf 0
@@ -55,7 +78,21 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
     set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set span [expr {max($dx, $dy) / double($dbu)}]
-    if {$span <= $span_limit_um} {
+    set clock_pins_only 1
+    foreach iterm $sinks {
+      if {[[$iterm getMTerm] getName] ne "CLK"} {
+        set clock_pins_only 0
+      }
+    }
+    if {$tile_slew_limit_ps >= 0} {
+      # a tile: any span, judged by the slew at its loads
+      set worst [worst_load_slew $sinks]
+      if {$worst > $tile_slew_limit_ps} {
+        lappend candidates [list $net $driver $sinks $xs $ys [expr {$dy >= $dx}] $span $worst]
+        continue
+      }
+    }
+    if {$span <= $span_limit_um || !$clock_pins_only} {
       continue
     }
     if {$slew_limit_ps < 0} {
@@ -63,14 +100,7 @@ proc split_clock_leaves {slew_limit_ps span_limit_um} {
       lappend candidates [list $net $driver $sinks $xs $ys [expr {$dy >= $dx}] $span -1.0]
       continue
     }
-    set worst 0.0
-    foreach iterm $sinks {
-      set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
-      if {$pin eq ""} {
-        error "clock_split: no timing pin for [[$iterm getInst] getName]/CLK"
-      }
-      set worst [expr {max($worst, [get_property $pin slew_max])}]
-    }
+    set worst [worst_load_slew $sinks]
     if {$worst > $slew_limit_ps} {
       lappend candidates [list $net $driver $sinks $xs $ys [expr {$dy >= $dx}] $span $worst]
     }

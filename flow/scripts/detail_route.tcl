@@ -3,6 +3,7 @@ set checkpoint 9_grt.odb
 source [file dirname [file normalize [info script]]]/load.tcl
 source $script_dir/regions.tcl
 source $script_dir/fill.tcl
+source $script_dir/../route_settings.tcl
 set block [ord::get_db_block]
 if {![grt::have_routes]} {
   error "9_grt.odb holds no global routes"
@@ -10,7 +11,7 @@ if {![grt::have_routes]} {
 
 # detailed route
 set top_layer [lindex $signal_layers end]
-set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_route_bottom_layer-$top_layer
 set_thread_count $::env(FLOW_THREADS)
 
 # Pins for which the router finds no access point stop it (DRT-0073). The signal pins of the macros named

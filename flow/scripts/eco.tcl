@@ -18,7 +18,7 @@ set block [ord::get_db_block]
 
 # layers as in global routing
 set top_layer [lindex $signal_layers end]
-set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_route_bottom_layer-$top_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -165,10 +165,73 @@ puts $handle [format "stripe members set back inside their stripe on free sites:
 # 60 ps clock-pin limit, so 40 ps at SS keeps about 20 ps from the limit. Spans over 60 um are the 110
 # transpose-pair leaves, each about 80 um tall in the narrow loader stripe, and no other clock leaf.
 source $script_dir/clock_split.tcl
-set split_buffers [split_clock_leaves $eco_clock_split_slew $eco_clock_split_span]
-puts $handle "clock leaves split (worst clock-pin slew over $eco_clock_split_slew ps, sinks over $eco_clock_split_span um): [llength $split_buffers]"
+set split_buffers [split_clock_leaves $eco_clock_split_slew $eco_clock_split_span $eco_tile_split_slew]
+puts $handle "clock leaves split (worst clock-pin slew over $eco_clock_split_slew ps, sinks over $eco_clock_split_span um; tiles over $eco_tile_split_slew ps at their loads): [llength $split_buffers]"
 foreach line $::clock_split_report {
   puts $handle "  $line"
+}
+# The clock gate or leaf buffer that drives a flip-flop clock pin over eco_clock_pin_slew ps at SS takes the
+# next drive strength of its kind, in place. Sign-off holds clock-pin slew to 60 ps at TT, which the flow does
+# not time; on run 12 the one pin over it (60.1 ps) sat on a loader pair clock from an ICGx4.
+set clock_pin_resized {}
+set resize_lines {}
+if {$eco_clock_pin_slew >= 0} {
+  set ladders {
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  }
+  set slow_drivers [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet [$inst getName]/CLK]
+    if {$pin eq ""} {
+      error "eco: no timing pin for [$inst getName]/CLK"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew <= $eco_clock_pin_slew} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        set name [[$driver getInst] getName]
+        if {![dict exists $slow_drivers $name] || [dict get $slow_drivers $name] < $slew} {
+          dict set slow_drivers $name $slew
+        }
+      }
+    }
+  }
+  dict for {name slew} $slow_drivers {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $master -> kind suffix]} {
+      lappend resize_lines "  [string map {\\ {}} $name]: $master not resized"
+      continue
+    }
+    set next ""
+    foreach ladder $ladders {
+      set at [lsearch -exact $ladder $kind]
+      if {$at >= 0 && $at < [llength $ladder] - 1} {
+        set next [lindex $ladder [expr {$at + 1}]]$suffix
+      }
+    }
+    if {$next eq "" || [[ord::get_db] findMaster $next] eq "NULL"} {
+      lappend resize_lines [format "  %s: %s, %.1f ps, no larger master" [string map {\\ {}} $name] $master $slew]
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $next]
+    lappend clock_pin_resized $name
+    lappend resize_lines [format "  %s: %s to %s, worst clock-pin slew %.1f ps" [string map {\\ {}} $name] $master $next $slew]
+  }
+}
+puts $handle "clock drivers resized for flip-flop clock-pin slew over $eco_clock_pin_slew ps at SS: [llength $clock_pin_resized]"
+foreach line $resize_lines {
+  puts $handle $line
 }
 # The edit leaves the estimator with nets to update, and repair_design would stop on it (EST-0104): the
 # parasitics are estimated and read again.
@@ -179,7 +242,8 @@ if {[llength $split_buffers] > 0} {
   }
 }
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
-    && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0} {
+    && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0 \
+    && [llength $clock_pin_resized] == 0} {
   puts $handle "nothing violated, $eco_out.odb is a copy of $eco_in.odb"
   close $handle
   file copy -force $out_dir/$eco_in.odb $out_dir/$eco_out.odb

@@ -89,7 +89,7 @@ if {$route_presetup_repair} {
 
 # layers
 set top_layer [lindex $signal_layers end]
-set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_bottom_layer-$top_layer
+set_routing_layers -signal $route_bottom_layer-$top_layer -clock $clock_route_bottom_layer-$top_layer
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -110,7 +110,7 @@ foreach {layer adjustment} $layer_adjustments {
 # detailed router could not join to the vias without breaking the rectangle-only rule (drt-6u).
 set widths {}
 set spacings {}
-foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_bottom_layer] end] {
+foreach layer [lrange $signal_layers [lsearch $signal_layers $clock_route_bottom_layer] end] {
   set tech_layer [$tech findLayer $layer]
   lappend widths $layer [expr {$clock_rule_width_factor * [$tech_layer getWidth] / $dbu}]
   lappend spacings $layer [expr {$clock_rule_spacing_factor * [$tech_layer getSpacing] / $dbu}]
@@ -269,7 +269,7 @@ if {$antenna_violations > 0} {
 
 # timing at both corners
 set handle [open $report_dir/global_route_timing.txt w]
-puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, nets below a clock gate without a rule $gated_nets, given the rule of this stage $ruled_nets ($clock_rule_width_factor x width, $clock_rule_spacing_factor x spacing, $clock_bottom_layer and up)"
+puts $handle "clock nets $clock_nets, leaf nets without a rule $leaf_nets, nets below a clock gate without a rule $gated_nets, given the rule of this stage $ruled_nets ($clock_rule_width_factor x width, $clock_rule_spacing_factor x spacing, $clock_route_bottom_layer and up)"
 puts $handle "overflow after the tree and after each repair round: [join $overflows {, }]"
 puts $handle [format "after the first route: setup wns %.1f ps, tns %.1f ps, hold wns ff %.1f ps, ss %.1f ps" {*}$before]
 foreach corner {ss ff} {
