@@ -11,9 +11,13 @@ set eco_setup_repair 1
 set eco_clock_split_slew 40
 set eco_clock_split_span 50
 # Tile drivers of the core tree (clock_split.tcl): any net of clock inputs whose worst load slew at SS is
-# over this (ps) gets a second driver, whatever its span; negative takes none.
-set eco_tile_split_slew 70
+# over this (ps) gets a second driver, whatever its span; negative takes none. At 70 ps the first ECO round
+# of run 13 split four tile nets and left row 0's tiles, whose gates read up to 356.7 ps at SS.
+set eco_tile_split_slew 60
 # Flip-flop clock pins over this slew at SS (ps) have their clock gate or leaf buffer resized one step up;
 # negative resizes none. On run 12 the one pin over sign-off's 60 ps at TT read 78.8 ps at SS, while
 # others read up to 83.6 ps at SS and stayed within the limit at TT; 78 takes every pin of that kind.
 set eco_clock_pin_slew 78
+# Clock gates and leaf buffers with a register or SRAM clock pin later than this at SS (ps) try each larger
+# master of their kind and keep the one that brings their latest pin earliest; negative tries none.
+set eco_clock_late_ps 348

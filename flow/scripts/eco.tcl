@@ -170,6 +170,14 @@ puts $handle "clock leaves split (worst clock-pin slew over $eco_clock_split_sle
 foreach line $::clock_split_report {
   puts $handle "  $line"
 }
+# The split leaves the estimator with nets to update, and repair_design would stop on it (EST-0104): the
+# parasitics are estimated and read again, before the clock drivers below are timed.
+if {[llength $split_buffers] > 0} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/$eco_in.spef
+  }
+}
 # The clock gate or leaf buffer that drives a flip-flop clock pin over eco_clock_pin_slew ps at SS takes the
 # next drive strength of its kind, in place. Sign-off holds clock-pin slew to 60 ps at TT, which the flow does
 # not time; on run 12 the one pin over it (60.1 ps) sat on a loader pair clock from an ICGx4.
@@ -233,14 +241,110 @@ puts $handle "clock drivers resized for flip-flop clock-pin slew over $eco_clock
 foreach line $resize_lines {
   puts $handle $line
 }
-# The edit leaves the estimator with nets to update, and repair_design would stop on it (EST-0104): the
-# parasitics are estimated and read again.
-if {[llength $split_buffers] > 0} {
-  estimate_parasitics -placement
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out_dir/$eco_in.spef
+# Leaf drivers of late clock pins. The tree stage sizes each clock gate and leaf buffer to one arrival on
+# placement estimates; once routed, some reach their registers or SRAM late. On drt-13 the latest clock pin
+# (gen_row[4]'s SRAM, 359.4 ps at SS) and a flip-flop on the same leaf (357.9 ps) hung on a BUFx8, and a
+# BUFx12f there gave 342.0 and 340.7 ps, while a BUFx24 gave 347.1. A gate or leaf buffer with a clock pin
+# later than eco_clock_late_ps at SS (the estimator's arrival on the routed parasitics) therefore tries each
+# larger master of its kind and keeps the one whose latest clock pin is earliest, if that is at least 1 ps
+# earlier; negative tries none.
+proc latest_clock_load {driver_inst} {
+  set latest 0.0
+  foreach out [$driver_inst getITerms] {
+    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: no timing pin for $name"
+      }
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+set late_resized {}
+set late_lines {}
+if {$eco_clock_late_ps >= 0} {
+  set ladders {
+    {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
+  }
+  # leaf drivers: a clock gate, or a buffer of the tree, whose every load is a register or SRAM clock pin
+  set late_drivers {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && !([string match clkbuf_* [$inst getName]] && [string match BUF* $master])} {
+      continue
+    }
+    set leaf 1
+    set loads 0
+    foreach out [$inst getITerms] {
+      if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set load_master [[$iterm getInst] getMaster]
+        if {!([$load_master isBlock] || [regexp {^(SDF|DFF)} [$load_master getName]])} {
+          set leaf 0
+        }
+        incr loads
+      }
+    }
+    if {$leaf && $loads > 0 && [latest_clock_load $inst] > $eco_clock_late_ps} {
+      lappend late_drivers $inst
+    }
+  }
+  foreach inst $late_drivers {
+    set original [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)(_ASAP7_75t_[A-Z]+)$} $original -> kind suffix]} {
+      lappend late_lines "  [string map {\\ {}} [$inst getName]]: $original not resized"
+      continue
+    }
+    set before [latest_clock_load $inst]
+    set best $original
+    set best_latest $before
+    foreach ladder $ladders {
+      set at [lsearch -exact $ladder $kind]
+      if {$at < 0} {
+        continue
+      }
+      foreach larger [lrange $ladder [expr {$at + 1}] end] {
+        set master [[ord::get_db] findMaster $larger$suffix]
+        if {$master eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $master
+        set latest [latest_clock_load $inst]
+        if {$latest < $best_latest - 1.0} {
+          set best $larger$suffix
+          set best_latest $latest
+        }
+      }
+    }
+    $inst swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $original} {
+      lappend late_resized [$inst getName]
+      lappend late_lines [format "  %s: %s to %s, latest clock pin %.1f to %.1f ps" \
+        [string map {\\ {}} [$inst getName]] $original $best $before $best_latest]
+    } else {
+      lappend late_lines [format "  %s: %s kept, latest clock pin %.1f ps" [string map {\\ {}} [$inst getName]] $original $before]
+    }
   }
 }
+puts $handle "leaf drivers with a clock pin after $eco_clock_late_ps ps at SS resized: [llength $late_resized]"
+foreach line $late_lines {
+  puts $handle $line
+}
+lappend clock_pin_resized {*}$late_resized
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
     && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0 \
     && [llength $clock_pin_resized] == 0} {
