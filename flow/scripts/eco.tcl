@@ -345,6 +345,14 @@ foreach line $late_lines {
   puts $handle $line
 }
 lappend clock_pin_resized {*}$late_resized
+# A resize leaves the estimator with nets to update as the split does (EST-0104 in repair_design on the first
+# start of eco-13b), so the parasitics are estimated and read again after any.
+if {[llength $clock_pin_resized] > 0} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/$eco_in.spef
+  }
+}
 if {$setup_slack >= 0 && $hold_slack >= 0 && $slew_count == 0 && $capacitance_count == 0 \
     && [llength $port_buffers] == 0 && [dict size $moved_cells] == 0 && [llength $split_buffers] == 0 \
     && [llength $clock_pin_resized] == 0} {
