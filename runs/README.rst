@@ -80,6 +80,14 @@ grt-12     6        global route        +15.7      0            +9.1    0       
 drt-12     6        detailed route      +5.5       0            +0.3    \-        0      19,347 (synth)
 eco-12     6        ECO, first round    +3.7       0            +2.2    0         0      19,347 (synth)
 eco2-12    6        ECO, second round   +5.5       0            +10.0   0         0      19,347 (synth)
+dpl-13     6        detailed placement  +95.5      0            \-      \-        \-     19,347 (synth)
+cts-13     6        clock tree          +80.3      0            -61.8   \-        \-     19,347 (synth)
+hold-13    6        hold repair         +12.5      0            +1.5    \-        \-     19,347 (synth)
+grt-13     6        global route        +10.2      0            +10.0   0         \-     19,347 (synth)
+drt-13     6        detailed route      -10.8      -11.8        +1.4    \-        0      19,347 (synth)
+eco-13a    6        ECO, first round    +0.0       0            +0.7    0         0      19,347 (synth)
+eco-13     6        ECO, first round    +9.8       0            +0.4    0         0      19,347 (synth)
+eco2-13    6        ECO, second round   +9.7       0            +6.2    0         0      19,347 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -129,4 +137,6 @@ synth-10 to eco2-10 are run 10, ``make signoff SIGNOFF_RECORD=1 FLOW_THREADS=10`
 synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL through the flow from an empty build folder at 12 threads, with the inputs of commit 8b5d647. grt-11a is the first start of its global-route stage, which stopped with EST-0104 in the first repair round after stepping 3 delay cells down; the stage's steps and hold repair now run on placement parasitics, and grt-11 is the second start. The first ECO round put buffers at 50 ports, set 661 stripe members back, added 139 hold cells and rerouted 1,954 nets; the second split one clock leaf, added 17 hold cells and 31 slew buffers and rerouted 143 nets. One hold endpoint is left 0.2 ps short at FF. The stages to the final database took 3 h 10 min, with a peak of 29.2 GB. Its sign-off (signoff-11, ``route11.rst``) ends in SIGNOFF FAIL with 28 checks passed: hold misses by 0.2 ps at FF on one scan input, and the clock-pin slew at TT (66.1 ps on 14 pins) stays open.
 
 synth-12 to eco2-12 are run 12 (``route12.rst``), the RTL of the host reset's change to the slave's state through the flow from synthesis at 12 threads, with the inputs of commit 054dc0a. Stripe members now go back inside their stripe before the tree (736 after detailed placement, by up to 74.3 um), and the ECO's clock split takes nets over 50 um. The first ECO round split the tile net ``clknet_row4_t1111``, put buffers at 54 ports, added 91 hold cells and rerouted 447 nets; the second added 8 hold cells and rerouted 57 nets. After extraction, setup is +5.5 ps at SS and hold +10.0 ps at FF and +20.3 ps at SS, with no slew or capacitance miss in the flow's report. The stages to the final database took 2 h 45 min, with a peak of 29.1 GB. Its sign-off (signoff-12, ``route12.rst``) ends in SIGNOFF OPEN with 29 checks passed: setup and hold pass in both modes at every corner, and the clock-pin slew at TT (60.1 ps on 1 pin) stays open.
+
+dpl-13 to eco2-13 are run 13 (``route13.rst``): run 12's netlist and placement through the tree, routing and ECO stages again at 12 threads, with the clock nets above the leaves routed from M5 up and the ECO's tile split, clock-pin resize and late-driver resize. dpl-13, cts-13 and hold-13 repeat run 12's figures (the tree database is byte-identical). Global and detailed routing ran with the inputs of commit 2b785cc, eco-13 and eco2-13 with those of commit 2fc90ec. eco-13a is a first ECO round on drt-13 with a tile limit of 70 ps and no late-driver rule, whose second round was stopped. Hold figures are at FF. On the final database ``scripts/targets_clock.tcl`` reads 357.1 ps of insertion and 62.8 ps of skew at SS.
 

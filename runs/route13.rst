@@ -100,4 +100,59 @@ The latest sink of run 13 is ``u_loader.gen_line[2].gen_column[1].pair_value[1]_
 Clock-pin slew at TT
 --------------------
 
-An OpenSTA session at TT with the func SDC and the final extraction, written for this run (the flow times SS and FF only), reads the slew at every register clock pin. On run 12's final database it reproduces signoff-12's figure (60.1 ps at ``u_loader.gen_line[0].gen_column[6].pair_value[9]_reg/CLK``, 1 pin over 60 ps). On run 13's final database it reads 68.9 ps at ``u_loader.gen_line[1].gen_column[1].pair_value[2]_reg/CLK``, and 21 pins over 60 ps, 53 over 55 ps, all on the pair clocks of ``gen_line[1]`` and ``gen_line[2]`` column 1 and ``gen_line[4]`` column 4. Their gates are ICGx5, the largest, so the ECO's resize cannot take them further; each drives 16 registers spread over about 13 by 37 um. The gates and registers stand where they stood in run 12, and the leaf of ``gen_line[1]`` column 1 routes on M2 to M5 in both runs (106 um of wire, 94 um of it on M3 and M4, against 102 and 83 um in run 12, by the wire shapes); the cause of the 9 ps rise was not traced further. This miss is worse than run 12's, which the change was not to allow, and it stands in ``signoff/pending``. A copy of such a gate in the ECO, taking half its registers, as the tree stage does for gates over 16 registers or 40 um, is the next step.
+An OpenSTA session at TT with the func SDC and the final extraction, run by hand for this record and not kept in the flow (the flow times SS and FF only), read the slew at every register clock pin. On run 12's final database it reproduces signoff-12's figure (60.1 ps at ``u_loader.gen_line[0].gen_column[6].pair_value[9]_reg/CLK``, 1 pin over 60 ps). On run 13's final database it reads 68.9 ps at ``u_loader.gen_line[1].gen_column[1].pair_value[2]_reg/CLK``, and 21 pins over 60 ps, 53 over 55 ps, all on the pair clocks of ``gen_line[1]`` and ``gen_line[2]`` column 1 and ``gen_line[4]`` column 4. Their gates are ICGx5, the largest, so the ECO's resize cannot take them further; each drives 16 registers spread over about 13 by 37 um. The gates and registers stand where they stood in run 12, and the leaf of ``gen_line[1]`` column 1 routes on M2 to M5 in both runs (106 um of wire, 94 um of it on M3 and M4, against 102 and 83 um in run 12, by the wire shapes); the cause of the 9 ps rise was not traced further. This miss is worse than run 12's, which the change was not to allow, and it stands in ``signoff/pending``. A copy of such a gate in the ECO, taking half its registers, as the tree stage does for gates over 16 registers or 40 um, is the next step.
+
+Targets on the final database
+-----------------------------
+
+``scripts/targets.sh`` inside ``make signoff`` on run 13's final database:
+
+==============================  ==================  ===============  ======
+Figure                          Run 13 final        Limit            Status
+==============================  ==================  ===============  ======
+Skew at SS                      62.8 ps             80 ps            met
+Skew at FF                      50.8 ps             80 ps            met
+Insertion at SS, latest         357.1 ps            350 ps           missed
+Insertion at SS, earliest/mean  294.3 / 331.9 ps    \-               \-
+Insertion at FF, latest         234.3 ps            \-               \-
+SLVT share                      21.06%              28%              met
+Stripe utilization              52.50% to 53.53%    49% to 61%       met
+Core utilization                58.59%              51% to 64%       met
+Scan chains                     16 of 16, 0.79%     5%               met
+Pins off their edge             0                   0                met
+==============================  ==================  ===============  ======
+
+Against run 12, skew falls from 73.7 to 62.8 ps at SS and insertion from 370.2 to 357.1 ps, within run 10's 357.2 ps. ``make scan-shift`` flushed every chain of the final netlist, and its fault run found the moved scan input. IR drop at the power-virus load from the sign-off command's power and IR checks run at SS and FF beside the main run:
+
+======  ========  ==========  ==========
+Corner  Power     VDD drop    VSS drop
+======  ========  ==========  ==========
+TT      86.2 mW   1.41%       1.38%
+SS      83.8 mW   1.71%       1.67%
+FF      95.9 mW   1.21%       1.29%
+======  ========  ==========  ==========
+
+signoff-13: the sign-off of run 13
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12`` ran on run 13's final database from 01:14 to 02:50, with the hand-off views already committed, so its hand-off step found them up to date. The command's line per check is in ``run13/signoff_summary.txt``. Its verdict::
+
+    SIGNOFF OPEN pea (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, record
+
+- ``clocks`` is open on its pending row: the clock-pin slew at TT is 68.9 ps at ``u_loader.gen_line[1].gen_column[1].pair_value[2]_reg/CLK``, 21 of 24,317 pins over 60 ps, in both modes, the figure and pins that the TT session above gave. Port skew passes in both modes at every corner. Run 12 read 60.1 ps on 1 pin: this miss is worse, and it is the one item of run 13 that does not hold run 12's result.
+- ``slack`` passes 48 of 48 items. ``lock`` passes, since the run started in the project's checkout, and ``rebuilt`` passes 13 of 13 on the committed views.
+
+Slack from the command's figures (worst of every path group):
+
+=====  ======  ============  ============
+Mode   Corner  Setup         Hold
+=====  ======  ============  ============
+func   SS      +9.7 ps       +25.1 ps
+func   TT      +222.4 ps     +16.4 ps
+func   FF      +282.7 ps     +6.2 ps
+shift  SS      +4,872.8 ps   +24.9 ps
+shift  TT      +4,902.6 ps   +16.1 ps
+shift  FF      +4,919.2 ps   +6.2 ps
+=====  ======  ============  ============
+
+Hold at FF is +6.2 ps, against +10.0 ps on run 12: met at every corner in both modes, with less margin. The layout pictures are ``run13/final_signal.png`` and ``run13/final_grid.png``; the IR maps at TT are ``run13/ir_tt_VDD.png`` and ``run13/ir_tt_VSS.png`` (``make ir-maps``). The project's steps of ``scripts/signoff.sh`` ended with 11 passed and 0 failed. The figures of the command are in ``signoff.csv`` (its ``--record``).
