@@ -425,7 +425,7 @@ Clock tree
 
 The core clock tree is built by the flow's own script from the regions, clock gates and flip-flops that it finds in the database. A root buffer beside the ``core_clk`` pin drives one line to a tap in each region: the loader block, the central block and the six row stripes. Every line has the length of the longest direct one from the root to a tap and the same two segments with equal repeaters, so the lines to nearer taps detour through their repeaters. The lines are routed on M5 to M7 like the rest of the tree above the leaves, so that their horizontal runs lie on M6, whose resistance per micron is 0.58 times M4's in the platform's layer table; the global router takes no layer range for single nets, and the leaf nets route on the signal layers. Each tap stands where the wire lengths to its region's two halves match, which for a stripe is its middle. Below the tap a four-level binary tree, cut at the median across the longer side of each part, ends in 16 tile buffers per region.
 
-The clock gates are the leaf drivers. Each gate is moved to the centre of the flip-flops that it clocks and drives them directly, and a gate that drives more than 16 flip-flops or spans more than 40 um is copied, each copy sharing the gate's enable and ``scan_en``. The free flip-flops hang on leaf buffers of at most 16 flip-flops within 20 um, and each SRAM clock pin joins the flip-flops beside it. The tile and leaf drivers are sized so that the arrival at what they drive meets one target, so the gated and free branches are balanced by construction and no delay buffer balances one against the other. The loader's 64 pair gates and their registers lie in the loader block, so every pair clock stays local. After routing, the ECO gives a second driver, on the same input net, to a tile or leaf net whose load slew at SS is over its limit, and resizes one step up the gate or buffer of a flip-flop clock pin over its own (``flow/eco_settings.tcl``).
+The clock gates are the leaf drivers. Each gate is moved to the centre of the flip-flops that it clocks and drives them directly, and a gate that drives more than 16 flip-flops or spans more than 40 um is copied, each copy sharing the gate's enable and ``scan_en``. The free flip-flops hang on leaf buffers of at most 16 flip-flops within 20 um, and each SRAM clock pin joins the flip-flops beside it. The tile and leaf drivers are sized so that the arrival at what they drive meets one target, so the gated and free branches are balanced by construction and no delay buffer balances one against the other. The loader's 64 pair gates and their registers lie in the loader block, so every pair clock stays local. After routing, the ECO gives a second driver, on the same input net, to a tile or leaf net whose load slew at SS is over its limit, copies a clock gate whose flip-flop clock pins read a slew at SS over its limit, the copy taking the far half of the gate's flip-flops with the gate's enable and ``scan_en``, and resizes one step up the gate or buffer of a flip-flop clock pin over its own (``flow/eco_settings.tcl``).
 
 ========================================  =====================================================
 Target                                    Limit

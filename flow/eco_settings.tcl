@@ -21,3 +21,9 @@ set eco_clock_pin_slew 78
 # Clock gates and leaf buffers with a register or SRAM clock pin later than this at SS (ps) try each larger
 # master of their kind and keep the one that brings their latest pin earliest; negative tries none.
 set eco_clock_late_ps 348
+# Clock gates whose every load is a flip-flop clock pin, and whose worst clock-pin slew at SS is over this
+# (ps), get a copy for the far half of their flip-flops (clock_split.tcl); negative copies none. On run 13's
+# final database the TT figure of such pins was 0.70 to 0.78 of the SS figure; the three gates over sign-off's
+# 60 ps at TT read 85.7 to 92.8 ps at SS, and the next, 59.5 ps at TT, read 76.4 ps. At 74 ps nine gates are
+# copied there, all of the loader's pair clocks.
+set eco_gate_split_slew 74

@@ -172,3 +172,129 @@ proc split_clock_leaves {slew_limit_ps span_limit_um {tile_slew_limit_ps -1}} {
   }
   return $new_buffers
 }
+
+# Clock gates whose flip-flops see a slow edge get a copy for half of them.
+#
+# A loader pair gate drives 16 flip-flops over about 15 x 40 um, as the tree stage leaves a gate of at most
+# 16 registers within 40 um. Once routed, the leaf wire slows the edge at the far flip-flops: on run 13 three
+# such gates, already ICGx5, the largest of the ladder, read 63 to 69 ps at TT at their flip-flops against
+# the 60 ps clock-pin limit, while their own outputs read 52 to 58 ps; the wire, not the drive, made the rest.
+# A gate whose every load is a flip-flop clock pin and whose worst clock-pin slew, over the loaded corners,
+# is above slew_limit_ps is copied, as the tree stage copies a gate over its limits: the copy takes the
+# gate's enable, test enable and clock, drives a new net, and stands at the centre of the half of the
+# flip-flops (cut at the median along the longer side) farther from the gate; the gate keeps the other half.
+# A negative slew_limit_ps copies none. Returns the names of the copies; ::clock_gate_split_report lists one
+# line a copied gate.
+set ::clock_gate_split_report {}
+proc split_clock_gates {slew_limit_ps} {
+  set ::clock_gate_split_report {}
+  if {$slew_limit_ps < 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set candidates {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gclk [$gate findITerm GCLK]
+    if {$gclk eq "NULL" || [$gclk getNet] eq "NULL"} {
+      continue
+    }
+    set net [$gclk getNet]
+    set sinks {}
+    set flops_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set flops_only 0
+      }
+    }
+    if {!$flops_only || [llength $sinks] < 4 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set worst [worst_load_slew $sinks]
+    if {$worst > $slew_limit_ps} {
+      lappend candidates [list $gate $net $sinks $worst]
+    }
+  }
+
+  set copies {}
+  foreach candidate $candidates {
+    lassign $candidate gate net sinks worst
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set upright [expr {$dy >= $dx}]
+    set order {}
+    foreach iterm $sinks x $xs y $ys {
+      lappend order [list [expr {$upright ? $y : $x}] $x $y $iterm]
+    }
+    set order [lsort -integer -index 0 $order]
+    set half [expr {[llength $order] / 2}]
+    set low [lrange $order 0 [expr {$half - 1}]]
+    set high [lrange $order $half end]
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_at [expr {$upright ? $gate_y : $gate_x}]
+    set low_mid [lindex $low [expr {[llength $low] / 2}] 0]
+    set high_mid [lindex $high [expr {[llength $high] / 2}] 0]
+    set far [expr {abs($low_mid - $gate_at) > abs($high_mid - $gate_at) ? $low : $high}]
+    set x 0
+    set y 0
+    foreach entry $far {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set master [$gate getMaster]
+    set x [expr {$x / [llength $far] - [$master getWidth] / 2}]
+    set y [expr {$y / [llength $far] - [$master getHeight] / 2}]
+
+    # named as the tree stage names its copies: the gate's name without any _part suffix, then the first
+    # number free for both the copy and its net
+    set base [$gate getName]
+    regsub {_part[0-9]+$} $base {} base
+    set net_base [$net getName]
+    regsub {_part[0-9]+$} $net_base {} net_base
+    set number 1
+    while {[$block findInst "${base}_part$number"] ne "NULL" || [$block findNet "${net_base}_part$number"] ne "NULL"} {
+      incr number
+    }
+    set copy [odb::dbInst_create $block $master "${base}_part$number"]
+    set new_net [odb::dbNet_create $block "${net_base}_part$number"]
+    $new_net setSigType CLOCK
+    foreach iterm [$gate getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      [$copy findITerm $pin] connect [expr {$pin eq "GCLK" ? $new_net : $pin_net}]
+    }
+    foreach entry $far {
+      set iterm [lindex $entry 3]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    $copy setLocation [expr {int($x)}] [expr {int($y)}]
+    $copy setPlacementStatus PLACED
+    lappend copies [$copy getName]
+    lappend ::clock_gate_split_report [format "%s (%s): %d flip-flops over %.1f um, worst clock-pin slew %.1f ps; %d moved to %s" \
+      [string map {\\ {}} [$gate getName]] [$master getName] [llength $sinks] [expr {max($dx, $dy) / double($dbu)}] \
+      $worst [llength $far] [string map {\\ {}} [$copy getName]]]
+  }
+  return $copies
+}

@@ -178,6 +178,20 @@ if {[llength $split_buffers] > 0} {
     read_spef -corner $corner $out_dir/$eco_in.spef
   }
 }
+# Clock gates whose flip-flops read a slow edge at SS get a copy for the far half of them (clock_split.tcl),
+# timed after the leaves' split, and the parasitics are estimated and read again after any copy likewise.
+set gate_copies [split_clock_gates $eco_gate_split_slew]
+puts $handle "clock gates copied (worst flip-flop clock-pin slew over $eco_gate_split_slew ps at SS): [llength $gate_copies]"
+foreach line $::clock_gate_split_report {
+  puts $handle "  $line"
+}
+if {[llength $gate_copies] > 0} {
+  estimate_parasitics -placement
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out_dir/$eco_in.spef
+  }
+}
+lappend split_buffers {*}$gate_copies
 # The clock gate or leaf buffer that drives a flip-flop clock pin over eco_clock_pin_slew ps at SS takes the
 # next drive strength of its kind, in place. Sign-off holds clock-pin slew to 60 ps at TT, which the flow does
 # not time; on run 12 the one pin over it (60.1 ps) sat on a loader pair clock from an ICGx4.
