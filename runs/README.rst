@@ -88,6 +88,8 @@ drt-13     6        detailed route      -10.8      -11.8        +1.4    \-      
 eco-13a    6        ECO, first round    +0.0       0            +0.7    0         0      19,347 (synth)
 eco-13     6        ECO, first round    +9.8       0            +0.4    0         0      19,347 (synth)
 eco2-13    6        ECO, second round   +9.7       0            +6.2    0         0      19,347 (synth)
+eco-14     6        ECO, first round    +9.5       0            +0.4    0         0      19,347 (synth)
+eco2-14    6        ECO, second round   +9.6       0            +6.2    0         0      19,347 (synth)
 =========  =======  ==================  =========  ===========  ======  ========  =====  ===============
 
 Records: ``sizing.rst`` (synth-8 and synth-6, the choice of ``PE_ROWS``), ``place6.rst`` (place-8, place-6 and dpl-6). dpl-6 ran after scan stitching with no repair, which is the cause of its figure. dpl-8 (RTL of about 08:24, 179,294 cells after repair) added setup repair at SS after legalization: -80.9 ps after legalization, +3.2 ps after repair and a second legalization, with 578 cells left just outside their stripes. At 6 rows the same script gave +7.4 ps (dpl-6b, 137,253 cells).
@@ -139,4 +141,6 @@ synth-11 to eco2-11 are run 11 (``route11.rst``), the crossing change's RTL thro
 synth-12 to eco2-12 are run 12 (``route12.rst``), the RTL of the host reset's change to the slave's state through the flow from synthesis at 12 threads, with the inputs of commit 054dc0a. Stripe members now go back inside their stripe before the tree (736 after detailed placement, by up to 74.3 um), and the ECO's clock split takes nets over 50 um. The first ECO round split the tile net ``clknet_row4_t1111``, put buffers at 54 ports, added 91 hold cells and rerouted 447 nets; the second added 8 hold cells and rerouted 57 nets. After extraction, setup is +5.5 ps at SS and hold +10.0 ps at FF and +20.3 ps at SS, with no slew or capacitance miss in the flow's report. The stages to the final database took 2 h 45 min, with a peak of 29.1 GB. Its sign-off (signoff-12, ``route12.rst``) ends in SIGNOFF OPEN with 29 checks passed: setup and hold pass in both modes at every corner, and the clock-pin slew at TT (60.1 ps on 1 pin) stays open.
 
 dpl-13 to eco2-13 are run 13 (``route13.rst``): run 12's netlist and placement through the tree, routing and ECO stages again at 12 threads, with the clock nets above the leaves routed from M5 up and the ECO's tile split, clock-pin resize and late-driver resize. dpl-13, cts-13 and hold-13 repeat run 12's figures (the tree database is byte-identical). Global and detailed routing ran with the inputs of commit 2b785cc, eco-13 and eco2-13 with those of commit 2fc90ec. eco-13a is a first ECO round on drt-13 with a tile limit of 70 ps and no late-driver rule, whose second round was stopped. Hold figures are at FF. On the final database ``scripts/targets_clock.tcl`` reads 357.1 ps of insertion and 62.8 ps of skew at SS.
+
+eco-14 and eco2-14 are run 14 (``route14.rst``): run 13's routed database (drt-13) through the ECO again at 12 threads with the inputs of commit 1041835, whose ECO copies a clock gate when its flip-flop clock pins read over 74 ps of slew at SS. The first round copied 12 loader pair gates, split 36 nets, resized 64 clock drivers, added 284 hold cells and rerouted 1,126 nets; the second copied 2 gates, split 7 nets, resized 33 leaf drivers, added 97 hold cells and rerouted 361 nets. Hold figures are at FF. On the final database the worst clock-pin slew at TT is 56.2 ps, and ``scripts/targets_clock.tcl`` reads 357.4 ps of insertion and 63.1 ps of skew at SS.
 

@@ -1,0 +1,73 @@
+Run 14: copies of the slow clock gates in the ECO
+=================================================
+
+Run 14 takes run 13's routed database (drt-13, ``route13.rst``) through the ECO again at 12 threads, with one flow change from a cause traced on run 13's final database:
+
+- The ECO copies a clock gate whose every load is a flip-flop clock pin and whose worst clock-pin slew at SS is over 74 ps (``eco_gate_split_slew`` in ``flow/eco_settings.tcl``, ``split_clock_gates`` in ``flow/scripts/clock_split.tcl``). The copy takes the gate's clock, enable and test enable, drives a new net, and stands at the centre of the half of the flip-flops, cut at the median along the longer side, that lies farther from the gate. The tree stage copies a gate over 16 flip-flops or 40 um in the same way; a loader pair gate of 16 flip-flops over 37 to 40 um is within both limits and was left whole.
+
+It ran as ``make final FLOW_THREADS=12`` in the project's checkout, with the inputs of commit 1041835. Synthesis to detailed routing were up to date from run 13; the ECO rounds and ``final`` ran again.
+
+Where the clock-pin slew came from
+----------------------------------
+
+An OpenSTA session at TT with the func SDC and the final extraction, run by hand for this record and not kept in the flow (the flow times SS and FF only), read each of the three worst pair gates of run 13, its clock input, its output and its flip-flops:
+
+==================================  ==========  ===========  ==============  =============
+Pair gate (run 13, ICGx5)           Clock in    Gate output  Worst flip-flop  Leaf wire cap
+==================================  ==========  ===========  ==============  =============
+``gen_line[1].gen_column[1]``       37.7 ps     51.5 ps      68.9 ps         19.4 fF
+``gen_line[2].gen_column[1]``       37.8 ps     58.4 ps      67.8 ps         23.7 fF
+``gen_line[4].gen_column[4]``       37.8 ps     53.8 ps      63.3 ps         20.9 fF
+==================================  ==========  ===========  ==============  =============
+
+The gate's own output is within the limit; the leaf wire adds 9 to 17 ps at the far flip-flops, so a larger gate could not mend it. After the first ECO round of run 14 the wire shapes of ``gen_line[2].gen_column[1]``'s gate, left with 8 flip-flops over 15 by 22 um, show why: from the gate at y = 100 um the route runs 9 um west, 22 um down on M3 at the stripe's west edge, 15 um east along its foot on M2 and M4, and 15 um up on M3 to the flip-flops at x = 18 um, which the gate stands 6 um from. Those flip-flops still read 68.4 ps at TT on that database; the second round copied the gate again (4 and 4 flip-flops).
+
+The same session read the ratio of the TT to the SS figure at such pins as 0.70 to 0.78 on run 13, from which the 74 ps limit was set; at that pin of eco-14 it was 0.88 (68.4 against 77.7 ps), since the wire's part of the slew does not scale with the corner's drive. The limit at SS is therefore not a bound at TT, and the flow still does not time TT.
+
+Stage times and memory
+----------------------
+
+=================  ===========  ===========
+Stage              Wall time    Peak memory
+=================  ===========  ===========
+eco_boundary       38 s         0.9 GB
+eco                40 min 9 s   28.3 GB
+eco2_boundary      42 s         0.9 GB
+eco2               37 min 6 s   28.0 GB
+final              1 min 30 s   3.5 GB
+=================  ===========  ===========
+
+eco-14 and eco2-14: the ECO rounds
+----------------------------------
+
+The first round (``eco.txt``) put a buffer at 54 ports, split 36 nets over 60 ps of load slew at SS as eco-13 did, copied 12 loader pair gates (4 of them ICGx5 with 16 flip-flops, 8 smaller ones with 8), resized 1 gate for clock-pin slew and 63 leaf drivers for late pins, added 284 hold cells and rerouted 1,126 nets, clean after its passes::
+
+    after, ss: setup wns 9.5 ps, tns 0.0 ps, hold wns 5.5 ps, tns 0.0 ps
+    after, ff: setup wns 288.8 ps, tns 0.0 ps, hold wns 0.4 ps, tns 0.0 ps
+    max slew violations 8, max capacitance 0
+
+On eco-14's extraction the TT session read 68.4 ps, 4 pins over 60 ps, all on ``gen_line[2].gen_column[1]``'s gate (above), and ``scripts/targets_clock.tcl`` read 357.0 ps of insertion at SS at ``u_loader.gen_line[0].gen_column[1].pair_value[13]_reg``, whose ICGx5 gate read 73.3 ps at SS, under the copy limit.
+
+The second round (``eco2.txt``) split 7 nets, copied 2 gates (``gen_line[2].gen_column[1]``'s again, and one of ``gen_line[6].gen_column[5]``), resized 33 leaf drivers for late pins, added 97 hold cells and rerouted 361 nets::
+
+    after, ss: setup wns 9.6 ps, tns 0.0 ps, hold wns 25.1 ps, tns 0.0 ps
+    after, ff: setup wns 279.9 ps, tns 0.0 ps, hold wns 6.2 ps, tns 0.0 ps
+    max slew violations 0, max capacitance 0
+    worst clock-pin slew at SS or FF 78.5 ps, at gen_row[1].u_row.gen_pe[1].gen_rf_gate[16].u_gate.u_icg/CLK
+
+Clock on the final database
+---------------------------
+
+The TT session on the final database reads 56.2 ps at ``u_loader.gen_line[1].gen_column[1].pair_value[1]_reg/CLK``, 2 pins over 55 ps and none over 58 ps (run 13: 68.9 ps, 21 pins over 60 ps).
+
+``scripts/targets_clock.tcl`` at SS on the final database with eco2-14's extraction:
+
+==============================  ===========  ===========  ==========  ========
+Database                        Insertion    Mean         Earliest    Skew
+==============================  ===========  ===========  ==========  ========
+run 13, final                   357.1 ps     331.9 ps     294.3 ps    62.8 ps
+eco-14                          357.0 ps     332.3 ps     294.3 ps    62.6 ps
+run 14, final                   357.4 ps     331.9 ps     294.3 ps    63.1 ps
+==============================  ===========  ===========  ==========  ========
+
+The loader's pair registers now end at 349.2 ps (run 13: 357.1 ps) and the free flip-flops at 351.1 ps. The latest sink is ``gen_row[1].u_row.gen_pe[1].u_pe.gen_rf[18].value[2]_reg`` at 357.4 ps, behind a register-file gate on the tile net ``clknet_row1_t0011`` (a BUFx16f driving 25 gates within about 6 um). The second round resized one gate on that net (``gen_rf_gate[5]``, ICGx3 to ICGx4, for its own late pin), so the net lost its wire and was routed again: on eco-14's database its 25 gates read 55.7 to 57.4 ps of slew at SS at their clock inputs, on the final one 59.2 to 78.5 ps, and they arrive up to 8 ps later, though the driver's output switches 5.8 ps earlier. No round after the second can see it. Insertion is 0.2 ps over run 10's 357.2 ps and 7.4 ps over the 350 ps limit; both stand as misses.
