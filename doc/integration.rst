@@ -3,7 +3,7 @@ Chattahoochee-PEA integration notes
 
 ``pea`` is a flat ASAP7 hard block of 303.102 x 202.770 um with a notch of 100.332 x 50.220 um at its northeast corner, kept free for the sensor tier's TSV landing field. It has 322 signal pins on its west and south edges, routes its signals on M2 to M7, and carries its supply on M8 and M9 meshes fed from its own VDD and VSS bumps. The core runs on ``core_clk`` (900 MHz at SS) and the AHB-Lite slave on ``hclk`` (400 MHz), which are asynchronous. The ports, the protocols and the register map are given in the interface reference (Ports, Streams, AHB-Lite slave), and the function in the specification.
 
-The figures on this page come from the views that ``make handoff`` wrote from the final database of run 13, which is run 12's netlist and placement through the tree, routing and ECO stages again with the clock above the leaves routed from M5, after its two ECO rounds eco-13 and eco2-13 with the inputs of commit 2fc90ec (runs, Run 13). After extraction the flow's own report gives setup slack of +9.7 ps at SS, hold slack of +6.2 ps at FF and +25.1 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 13. A figure below that comes from an earlier database names it.
+The figures on this page come from the views that ``make handoff`` wrote from the final database of run 14, which is run 13's routed database through the ECO again, now with copies of the clock gates whose flip-flops see a slow edge, after its two ECO rounds eco-14 and eco2-14 with the inputs of commit 1041835 (runs, Run 14). Run 13 is run 12's netlist and placement through the tree, routing and ECO stages with the clock above the leaves routed from M5. After extraction the flow's own report gives setup slack of +9.6 ps at SS, hold slack of +6.2 ps at FF and +25.1 ps at SS, and no slew or capacitance miss. The sign-off figures of this database, its slack, IR drop and whatever it leaves open, are given in the record of run 14. A figure below that comes from an earlier database names it.
 
 Views
 -----
@@ -23,7 +23,7 @@ File                                    Committed   Content
 ``pea_func.sdc``, ``pea_shift.sdc``     no          the SDC of each mode, as signed off
 ======================================  ==========  ===========================================================
 
-ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 13's final database ``make handoff`` took about 15 minutes. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
+ASAP7 has one set of extraction rules, so the three SPEF files are the same extraction (hard links). ``HANDOFF_SPEF`` names an existing extraction to use instead. On run 14's final database ``make handoff`` took about 16 minutes. Its logs do not record memory. The GDS and netlists name the block ``pea`` and the SRAMs by their platform names (see Macros).
 
 Each timing model was written in an OpenROAD session of its own, with one corner loaded and the parasitics read, by ``write_timing_model``. With several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the parent. The models are written from a run-time copy of the mode's SDC in which the clock ports have no driving cell, since ``write_timing_model`` counts the clock port's driving cell into every arc. Every arc therefore starts at the clock pin itself, and the parent's own clock driver adds to it.
 
@@ -78,17 +78,17 @@ IR-drop budget
 
 The block's sign-off checks static drop against 3% of the supply per rail at 1.25 times the power-virus power, with ideal sources at the four strap crossings of each bump landing (``signoff/pea.bumps.toml``). The power-virus load keeps every PE switching, five of the six row banks reading and the last written every cycle (specification, Power-virus program).
 
-The figures are those of run 13's sign-off (signoff-13), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
+The figures are those of run 14's sign-off (signoff-14), at TT from the command's own run and at SS and FF from runs of its power and IR checks at those corners:
 
 =========  =============  ============  ===================
 Corner     Virus power    Drop, VDD     Drop, VSS
 =========  =============  ============  ===================
-TT         86.2 mW        1.41%         1.38%
-SS         83.8 mW        1.71%         1.67%
-FF         95.9 mW        1.21%         1.29%
+TT         86.3 mW        1.41%         1.38%
+SS         83.9 mW        1.71%         1.67%
+FF         96.0 mW        1.22%         1.30%
 =========  =============  ============  ===================
 
-The worst drop lies at bank 0's supply pins (at FF on VSS, beside a leaf clock buffer of row 0, 1.29%). At 1.25 times the power-virus power the drop is 2.14% (VDD) and 2.09% (VSS) at SS, the worst corner, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.86 points of VDD and 0.91 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power.
+The worst drop lies at bank 0's supply pins (at FF on VSS, beside a leaf clock buffer of row 0, 1.30%). At 1.25 times the power-virus power the drop is 2.14% (VDD) and 2.09% (VSS) at SS, the worst corner, since static drop is linear in current. In a hierarchy the 3% is shared out between the levels, since their drops add: the block's own drop was judged against the whole 3% only because its bumps land directly on its M9. A parent that feeds the block through its own grid, a package path or bumps of another pitch must hold the sum within 3%, and with the block's figures above that leaves 0.86 points of VDD and 0.91 of VSS for everything between the supply and the block's M9 at 1.25 times the power-virus power.
 
 Clocks
 ------
@@ -113,20 +113,20 @@ Every input is driven by a ``BUFx4_ASAP7_75t_R`` in the block's own sign-off. ``
 Clock arrival at the registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 13.
+The tree inside the block delays each clock from its pin to the registers. The table gives that arrival in the func models, without a driving cell on the clock pin, from the ``_clocks.sdc`` files (earliest, mean and latest register) and from the models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs (rise), for run 14.
 
 ========  ======  ===========  =======  ===========  ========================  ========================
 Clock     Corner  Earliest     Mean     Latest       Model tree path, min      Model tree path, max
 ========  ======  ===========  =======  ===========  ========================  ========================
-core_clk  SS      262.1 ps     296.6    320.6        254.2                     329.0
-core_clk  TT      200.5        230.3    250.3        194.8                     257.5
-core_clk  FF      165.8        193.2    212.0        161.4                     218.2
+core_clk  SS      262.1 ps     296.6    319.1        254.2                     329.3
+core_clk  TT      200.5        230.4    250.7        194.8                     257.7
+core_clk  FF      165.8        193.2    212.7        161.4                     218.7
 hclk      SS      57.7         62.2     65.2         54.0                      69.2
 hclk      TT      43.5         46.6     49.7         41.0                      52.5
 hclk      FF      36.0         38.4     41.5         34.0                      43.8
 ========  ======  ===========  =======  ===========  ========================  ========================
 
-core_clk reaches 24,184 registers and hclk 133 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 58.5 ps at SS, 49.8 ps at TT and 46.2 ps at FF, and the hclk ones 7.5 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 13's figure is given with its sign-off (runs, Run 13).
+core_clk reaches 24,184 registers and hclk 133 (SRAM clock pins are not counted). The shift models give the same arrival, since the clock gates pass the clock in both modes. The core_clk registers' arrivals span 57.0 ps at SS, 50.2 ps at TT and 46.9 ps at FF, and the hclk ones 7.5 ps at SS. That span is not the specification's skew figure. The skew is measured by the project's target script over every core register and SRAM clock pin, with the func SDC, its derates and the clock port's driving cell, and run 14's figure is given with its sign-off (runs, Run 14).
 
 What the parent must balance
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,13 +150,13 @@ Scan
 =========  =================================================================================
 Item       Value
 =========  =================================================================================
-Chains     16, of 1,514 to 1,526 flip-flops (0.79% apart) in runs 12 and 13, from the scan stitching
+Chains     16, of 1,514 to 1,526 flip-flops (0.79% apart) in runs 12 to 14, from the scan stitching
            stage's report (``build/pea/reports/scan_stitch.txt``)
 Chain 0    starts with the 132 hclk flip-flops of the AHB slave, then a ``DLLx1_ASAP7_75t_L``
            lockup latch clocked by hclk (``scan_lockup_latch``), then core flip-flops
 Not in     the two stages of ``pea_reset_sync``
 Port wire  at most 44.5 um from ``scan_in`` to its chain's first flip-flop and 71.6 um from
-           the last flip-flop to ``scan_out``, in run 12 (run 13 keeps its placement)
+           the last flip-flop to ``scan_out``, in run 12 (runs 13 and 14 keep its placement)
 Budgets    2.0 ns in and out at 10 ns against core_clk, minimum 0
 =========  =================================================================================
 
@@ -180,25 +180,25 @@ Checking the views
 
 ``make check-views`` loads each committed view once. The abstract is read in OpenROAD with the ASAP7 technology LEF: it must hold macro ``pea`` of class BLOCK, every signal pin on M4 to M7 on its own edge, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9 and a free notch. Each timing model is read in OpenSTA, linked under a one-instance wrapper, and timed against the budgets above with the outside registers on virtual clocks at the mean arrival of its ``_clocks.sdc``: every budgeted port needs a setup and a hold path. The pins of every model must equal the abstract's, by name and direction. With ``VIEWS_FAULT=lef`` the abstract loses pin ``pix_valid``, and with ``VIEWS_FAULT=liberty`` the SS func model is cut in half; the check must then fail.
 
-The worst port slack of the models of run 13, from that check:
+The worst port slack of the models of run 14, from that check:
 
 ================  ===========================  =========================
 Model             Worst setup slack            Worst hold slack
 ================  ===========================  =========================
 pea_func_SS.lib   168.2 ps at ``res_ready``    70.8 ps at ``ahb_hwdata[14]``
-pea_func_TT.lib   263.4 ps at ``res_ready``    45.5 ps at ``ahb_hwdata[21]``
+pea_func_TT.lib   263.2 ps at ``res_ready``    45.5 ps at ``ahb_hwdata[21]``
 pea_func_FF.lib   315.6 ps at ``res_ready``    29.2 ps at ``ahb_hwdata[21]``
 pea_shift_SS.lib  7674.9 ps at ``scan_in[0]``  69.4 ps at ``scan_in[2]``
-pea_shift_TT.lib  7744.6 ps at ``scan_in[0]``  48.8 ps at ``scan_in[7]``
+pea_shift_TT.lib  7744.5 ps at ``scan_in[0]``  48.9 ps at ``scan_in[7]``
 pea_shift_FF.lib  7782.4 ps at ``scan_in[0]``  37.3 ps at ``scan_in[7]``
 ================  ===========================  =========================
 
-No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 13's models have not yet been compared with its sign-off (What is open).
+No port path of the models misses in either mode. On eco-7's views the shift models did not agree with the block's sign-off: its run signoff-7p on that database read a hold miss of 21.2 ps at TT and 23.2 ps at FF from ``scan_in[3]`` into its chain's first flip-flop, where eco-7's models gave +25.7 ps and +14.6 ps. The cause was not traced, and run 14's models have not yet been compared with its sign-off (What is open).
 
 What is open
 ------------
 
-- The views come from run 13's final database, which is not signed off. Its sign-off passes setup and hold in both modes at every corner, signal slew and IR drop. The clock-pin slew at TT is 68.9 ps on 21 pins of three loader pair clocks against 60 ps, and insertion misses its limit (357.1 ps at SS against 350 ps). Skew is 62.8 ps at SS against 80 ps. Details are in the run record (runs, Run 13).
+- The views come from run 14's final database, on which the block's sign-off command passes (SIGNOFF PASS): setup and hold in both modes at every corner, clock-pin slew (56.2 ps at TT against 60 ps), signal slew and IR drop. Clock insertion misses the specification's limit (357.4 ps at SS against 350 ps), a figure that the command does not judge. Skew is 63.1 ps at SS against 80 ps. Details are in the run record (runs, Run 14).
 - In shift, OpenSTA passes no rising edge through a clock gate whose test enable is held at 1, so the shift models are written with ``scan_en`` held at 1 on the scan flip-flops' select pins alone and the clock gates left free. The signed-off shift SDC holds the port itself.
 - On eco-7 the shift models' hold slack at ``scan_in`` was 37 to 47 ps better than sign-off's flat figure on the same database (Checking the views). Until the cause is traced, a parent must take the scan inputs' hold from the block's sign-off and not from the models.
 - The abstract has no antenna figures on its pins. A parent net that reaches a pin on a long wire must be checked for antennas on the merged layout.

@@ -142,5 +142,5 @@ synth-12 to eco2-12 are run 12 (``route12.rst``), the RTL of the host reset's ch
 
 dpl-13 to eco2-13 are run 13 (``route13.rst``): run 12's netlist and placement through the tree, routing and ECO stages again at 12 threads, with the clock nets above the leaves routed from M5 up and the ECO's tile split, clock-pin resize and late-driver resize. dpl-13, cts-13 and hold-13 repeat run 12's figures (the tree database is byte-identical). Global and detailed routing ran with the inputs of commit 2b785cc, eco-13 and eco2-13 with those of commit 2fc90ec. eco-13a is a first ECO round on drt-13 with a tile limit of 70 ps and no late-driver rule, whose second round was stopped. Hold figures are at FF. On the final database ``scripts/targets_clock.tcl`` reads 357.1 ps of insertion and 62.8 ps of skew at SS.
 
-eco-14 and eco2-14 are run 14 (``route14.rst``): run 13's routed database (drt-13) through the ECO again at 12 threads with the inputs of commit 1041835, whose ECO copies a clock gate when its flip-flop clock pins read over 74 ps of slew at SS. The first round copied 12 loader pair gates, split 36 nets, resized 64 clock drivers, added 284 hold cells and rerouted 1,126 nets; the second copied 2 gates, split 7 nets, resized 33 leaf drivers, added 97 hold cells and rerouted 361 nets. Hold figures are at FF. On the final database the worst clock-pin slew at TT is 56.2 ps, and ``scripts/targets_clock.tcl`` reads 357.4 ps of insertion and 63.1 ps of skew at SS.
+eco-14 and eco2-14 are run 14 (``route14.rst``): run 13's routed database (drt-13) through the ECO again at 12 threads with the inputs of commit 1041835, whose ECO copies a clock gate when its flip-flop clock pins read over 74 ps of slew at SS. The first round copied 12 loader pair gates, split 36 nets, resized 64 clock drivers, added 284 hold cells and rerouted 1,126 nets; the second copied 2 gates, split 7 nets, resized 33 leaf drivers, added 97 hold cells and rerouted 361 nets. Hold figures are at FF. On the final database the worst clock-pin slew at TT is 56.2 ps, and ``scripts/targets_clock.tcl`` reads 357.4 ps of insertion and 63.1 ps of skew at SS. The ECO rounds and ``final`` took 1 h 20 min, with a peak of 28.3 GB. Its sign-off (signoff-14, ``route14.rst``) ends in SIGNOFF PASS with 30 checks passed; the insertion, 0.2 ps over run 10's 357.2 ps and 7.4 ps over the 350 ps limit, is a target that the command does not judge and stands in ``signoff/pending``.
 

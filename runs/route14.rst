@@ -70,4 +70,76 @@ eco-14                          357.0 ps     332.3 ps     294.3 ps    62.6 ps
 run 14, final                   357.4 ps     331.9 ps     294.3 ps    63.1 ps
 ==============================  ===========  ===========  ==========  ========
 
-The loader's pair registers now end at 349.2 ps (run 13: 357.1 ps) and the free flip-flops at 351.1 ps. The latest sink is ``gen_row[1].u_row.gen_pe[1].u_pe.gen_rf[18].value[2]_reg`` at 357.4 ps, behind a register-file gate on the tile net ``clknet_row1_t0011`` (a BUFx16f driving 25 gates within about 6 um). The second round resized one gate on that net (``gen_rf_gate[5]``, ICGx3 to ICGx4, for its own late pin), so the net lost its wire and was routed again: on eco-14's database its 25 gates read 55.7 to 57.4 ps of slew at SS at their clock inputs, on the final one 59.2 to 78.5 ps, and they arrive up to 8 ps later, though the driver's output switches 5.8 ps earlier. No round after the second can see it. Insertion is 0.2 ps over run 10's 357.2 ps and 7.4 ps over the 350 ps limit; both stand as misses.
+The loader's pair registers now end at 349.2 ps (run 13: 357.1 ps) and the free flip-flops at 351.1 ps. The latest sink is ``gen_row[1].u_row.gen_pe[1].u_pe.gen_rf[18].value[2]_reg`` at 357.4 ps, behind a register-file gate on the tile net ``clknet_row1_t0011`` (a BUFx16f driving 25 gates within about 6 um). The second round resized one gate on that net (``gen_rf_gate[5]``, ICGx3 to ICGx4, for its own late pin), so the net lost its wire and was routed again: on eco-14's database its 25 gates read 55.7 to 57.4 ps of slew at SS at their clock inputs, on the final one 59.2 to 78.5 ps, and they arrive up to 8 ps later, though the driver's output switches 5.8 ps earlier. OpenSTA's delay calculation at SS (``report_dcalc`` on the driver's arc) gives the cause: the reduced model of the driver's load has 0.33 kOhm between the driver and the gates' 49 fF on the final database, against 0.08 kOhm on eco-14's, so the driver sees 36 fF instead of 52 fF and switches earlier, while the gates behind that resistance see the slower edge. The wire lengths per layer hardly differ (25.7 um on M2 to M5 on eco-14, 28.5 um on M2 to M6 on the final database); the new route reaches the driver's pin through more M1 to M2 vias (6 against 2). No round after the second can see it: the flow's last round resizes clock drivers and the nets it routes again are timed only once it has ended. Insertion is 0.2 ps over run 10's 357.2 ps and 7.4 ps over the 350 ps limit; both stand as misses.
+
+Targets on the final database
+-----------------------------
+
+``scripts/targets.sh`` inside ``make signoff`` on run 14's final database:
+
+==============================  ==================  ===============  ======
+Figure                          Run 14 final        Limit            Status
+==============================  ==================  ===============  ======
+Skew at SS                      63.1 ps             80 ps            met
+Skew at FF                      51.4 ps             80 ps            met
+Insertion at SS, latest         357.4 ps            350 ps           missed
+Insertion at SS, earliest/mean  294.3 / 331.9 ps    \-               \-
+Insertion at FF, latest         234.9 ps            \-               \-
+SLVT share                      21.06%              28%              met
+Stripe utilization              52.50% to 53.53%    49% to 61%       met
+Core utilization                58.60%              51% to 64%       met
+Scan chains                     16 of 16, 0.79%     5%               met
+Pins off their edge             0                   0                met
+==============================  ==================  ===============  ======
+
+The final database has 2,169 clock gates (run 13: 2,155; the 14 ECO copies), with 84.3% of the core flip-flops behind a gate. ``make scan-shift`` flushed every chain of the final netlist, and its fault run found the moved scan input. IR drop at the power-virus load from the sign-off command's power and IR checks run at SS and FF beside the main run:
+
+======  ========  ==========  ==========
+Corner  Power     VDD drop    VSS drop
+======  ========  ==========  ==========
+TT      86.3 mW   1.41%       1.38%
+SS      83.9 mW   1.71%       1.67%
+FF      96.0 mW   1.22%       1.30%
+======  ========  ==========  ==========
+
+signoff-14: the sign-off of run 14
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=1 SIGNOFF_JOBS=12`` ran on run 14's final database from 05:03 to 06:39, with the hand-off views already committed (commit 38ebb66), so its hand-off step found them up to date. The command's line per check is in ``run14/signoff_summary.txt``. Its verdict::
+
+    SIGNOFF PASS pea: 30 passed; not applicable: frozen, antenna, levels, record
+
+- ``clocks`` passes 16 of 16: the clock-pin slew at TT is 56.2 ps at ``u_loader.gen_line[1].gen_column[1].pair_value[1]_reg/CLK``, 0 of 24,317 pins over 60 ps, in both modes, the figure that the TT session above gave. Port skew passes in both modes at every corner.
+- ``slack`` passes 48 of 48 items. ``lock`` passes, since the run started in the project's checkout, and ``rebuilt`` passes 13 of 13 on the committed views.
+- The command does not judge the clock insertion; the project's target script does, and its miss of 357.4 ps against 350 ps stands in ``signoff/pending``.
+
+Slack from the command's figures (worst of every path group):
+
+=====  ======  ============  ============
+Mode   Corner  Setup         Hold
+=====  ======  ============  ============
+func   SS      +9.6 ps       +25.2 ps
+func   TT      +222.3 ps     +16.4 ps
+func   FF      +282.9 ps     +6.2 ps
+shift  SS      +4,872.8 ps   +24.3 ps
+shift  TT      +4,902.6 ps   +16.1 ps
+shift  FF      +4,919.2 ps   +6.2 ps
+=====  ======  ============  ============
+
+Hold at FF is +6.2 ps, as on run 13: met at every corner in both modes. The layout pictures are ``run14/final_signal.png`` and ``run14/final_grid.png``; the IR maps at TT are ``run14/ir_tt_VDD.png`` and ``run14/ir_tt_VSS.png`` (``make ir-maps``). The project's steps of ``scripts/signoff.sh`` ended with 11 passed and 0 failed. The figures of the command are in ``signoff.csv`` (its ``--record``).
+
+Against run 13
+--------------
+
+==========================  ==================  ==================
+Figure                      Run 13              Run 14
+==========================  ==================  ==================
+Sign-off verdict            OPEN (clocks)       PASS
+Clock-pin slew at TT        68.9 ps, 21 pins    56.2 ps, none over
+Setup at SS                 +9.7 ps             +9.6 ps
+Hold at FF                  +6.2 ps             +6.2 ps
+Skew at SS                  62.8 ps             63.1 ps
+Insertion at SS             357.1 ps            357.4 ps
+==========================  ==================  ==================
+
+Insertion is 0.3 ps later than run 13's and 0.2 ps over run 10's 357.2 ps, which the change was to hold. The cause is the second round's reroute of ``clknet_row1_t0011`` (Clock on the final database). The next step is in the ECO's order of rules: a last round that resizes clock drivers can leave a rerouted tile net that no round times again, so the late-driver resizes belong in the first round only, or a final round must split the tile nets that the resizes left slow without resizing again. Neither was run.

@@ -2,36 +2,36 @@
 
 Chattahoochee-PEA is the feature-tracking processor array of a drone vision chip's logic die: 6 rows of 8 SIMD processing elements, one 256 x 128 SRAM bank per row, a sequencer with a 256 x 32 program store, a window loader on a 128-bit pixel stream, a result reducer with a 256 x 64 result store on a 64-bit result stream, and an AHB-Lite control port on its own clock. It finds corners with a Harris score and tracks them by full-search block matching. It is built flat in ASAP7 for 900 MHz at the slow corner, with its own Yosys and OpenROAD flow driven by make.
 
-![Signal routing M2 to M7 of run 13's final database (make gds-picture's script at 900 px)](runs/run13/final_signal.png)
+![Signal routing M2 to M7 of run 14's final database (make gds-picture's script at 900 px)](runs/run14/final_signal.png)
 
-The design is **not signed off**. Run 13 (`runs/route13.rst`) takes run 12's netlist and placement (`runs/route12.rst`, the RTL of the host reset's change to the slave's state) through the tree, routing and ECO stages again at 12 threads, with the clock nets above the leaves routed from M5 up and the ECO's clock-driver rules; its ECO rounds ran with the inputs of commit 2fc90ec. Its views were committed, and `make signoff SIGNOFF_RECORD=1` then ran the sign-off command and the project's own checks on that database (signoff-13). Its sign-off ends in SIGNOFF OPEN with 29 checks passed, lock, rebuilt and slack among them: setup and hold pass in both modes at every corner, and `clocks` stands open on the clock-pin slew at TT (68.9 ps on 21 of 24,317 pins, on three loader pair clocks, against 60 ps), which is worse than run 12's 60.1 ps on 1 pin. Skew at SS is 62.8 ps against 80 ps. Insertion is 357.1 ps at SS, within run 10's 357.2 ps and 7.1 ps over the 350 ps limit. Each open item stands in `signoff/pending` with its figure.
+The sign-off command passes on run 14 (`runs/route14.rst`): SIGNOFF PASS with 30 checks passed, lock, rebuilt, slack and clocks among them (signoff-14). Run 14 takes run 13's routed database (`runs/route13.rst`; run 12's netlist and placement, the RTL of the host reset's change to the slave's state) through the ECO again at 12 threads, now with a copy of each clock gate whose flip-flops see a slow edge; its ECO rounds ran with the inputs of commit 1041835. Its views were committed, and `make signoff SIGNOFF_RECORD=1` then ran the sign-off command and the project's own checks on that database. Setup and hold pass in both modes at every corner, and the clock-pin slew at TT is 56.2 ps against 60 ps (run 13: 68.9 ps on 21 pins). One target of the specification that the command does not judge is missed: clock insertion is 357.4 ps at SS against 350 ps, 0.3 ps later than run 13 and 0.2 ps over run 10's 357.2 ps; it stands in `signoff/pending` with its cause. Skew at SS is 63.1 ps against 80 ps. Release 1.0 is not made (Open items).
 
 The RTL is frozen at commit 9ce54e2: a later RTL change needs a reason from a report, a review or a failing test. Four changes since freeze, each with its reason, are listed in the specification (RTL freeze). The last two, the crossing's reset handling and the host reset's path to the slave's state, were reviewed after they were first written (twice and once), and each finding is a row of `doc/design_review.rst`.
 
 ## Targets
 
-Figures are from run 13: its flow reports (dpl-13 to eco2-13; synthesis and global placement are run 12's), its sign-off run (signoff-13) and `scripts/targets.sh` on its final database, run inside `make signoff`.
+Figures are from run 14: its flow reports (eco-14 and eco2-14; detailed placement to detailed routing are run 13's, dpl-13 to drt-13, and synthesis and global placement run 12's), its sign-off run (signoff-14) and `scripts/targets.sh` on its final database, run inside `make signoff`.
 
 | Target (requirements) | Limit | Measured | Run | Status |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | worst setup slack +9.7 ps at SS in func (sign-off), +222.4 ps at TT, +282.7 ps at FF | signoff-13 | met |
-| Hold | 0 ps at every corner | worst hold slack +6.2 ps at FF, +16.4 ps at TT and +25.1 ps at SS in func; +6.2, +16.1 and +24.9 ps in shift | signoff-13 | met |
-| Fabric clock, asynchronous | 2.5 ns | no `hclk` miss in either mode | signoff-13 | met |
-| Pixel stream budget | 445 ps in and out | timed by sign-off against the SDC budgets; worst port setup slack of the func SS model 168.2 ps (`make check-views`) | signoff-13 | met |
-| Result stream budget | 555 ps in and out | as above | signoff-13 | met |
-| AHB and interrupt budget | 1.1 ns | as above; worst hold slack of the func FF model 29.2 ps at `ahb_hwdata[21]` | signoff-13 | met |
-| Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off | signoff-13 | met |
-| Full scan | 16 chains within 5% | 16 chains of 1,514 to 1,526 flip-flops (0.79%); every chain flushed at gate level on the final netlist (`make scan-shift`, and the moved-input fault is caught) | dpl-13, final-13 | met |
-| Clock gating throughout | every enabled group | 2,155 clock gates on the final database, copies made by the tree included; 84.3% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | final-13 | met |
-| Skew in the core domain | 80 ps | 62.8 ps at SS, 50.8 ps at FF | final-13 | met |
-| Clock insertion at SS | about 300 ps, at most 350 ps | 357.1 ps | final-13 | missed |
-| Clock-pin slew | 60 ps at TT | 68.9 ps at TT at `u_loader.gen_line[1].gen_column[1].pair_value[2]_reg/CLK`, 21 of 24,317 clock pins over (run 12: 60.1 ps, 1 pin) | signoff-13 | missed |
-| SLVT share of cells | at most 28% | 21.1% | final-13 | met |
+| Core clock at SS, 0.63 V, 100 C, OCV | 1.111 ns | worst setup slack +9.6 ps at SS in func (sign-off), +222.3 ps at TT, +282.9 ps at FF | signoff-14 | met |
+| Hold | 0 ps at every corner | worst hold slack +6.2 ps at FF, +16.4 ps at TT and +25.2 ps at SS in func; +6.2, +16.1 and +24.3 ps in shift | signoff-14 | met |
+| Fabric clock, asynchronous | 2.5 ns | no `hclk` miss in either mode | signoff-14 | met |
+| Pixel stream budget | 445 ps in and out | timed by sign-off against the SDC budgets; worst port setup slack of the func SS model 168.2 ps (`make check-views`) | signoff-14 | met |
+| Result stream budget | 555 ps in and out | as above | signoff-14 | met |
+| AHB and interrupt budget | 1.1 ns | as above; worst hold slack of the func FF model 29.2 ps at `ahb_hwdata[21]` | signoff-14 | met |
+| Modes | func, shift at 100 MHz | both timed at TT, SS and FF by sign-off | signoff-14 | met |
+| Full scan | 16 chains within 5% | 16 chains of 1,514 to 1,526 flip-flops (0.79%); every chain flushed at gate level on the final netlist (`make scan-shift`, and the moved-input fault is caught) | dpl-13, final-14 | met |
+| Clock gating throughout | every enabled group | 2,169 clock gates on the final database, copies made by the tree and the ECO included; 84.3% of the core flip-flops behind a gate (the PE operand selects load every cycle and are not gated) | final-14 | met |
+| Skew in the core domain | 80 ps | 63.1 ps at SS, 51.4 ps at FF | final-14 | met |
+| Clock insertion at SS | about 300 ps, at most 350 ps | 357.4 ps (run 13: 357.1 ps) | final-14 | missed |
+| Clock-pin slew | 60 ps at TT | 56.2 ps at TT at `u_loader.gen_line[1].gen_column[1].pair_value[1]_reg/CLK`, none of 24,317 clock pins over (run 13: 68.9 ps, 21 pins) | signoff-14 | met |
+| SLVT share of cells | at most 28% | 21.1% | final-14 | met |
 | Outline | 1.5:1, notch 1/3 x 1/4 at the northeast | 303.10 x 202.77 um die, notch 100.33 x 50.22 um, held at its freeze size | floorplan-12 | met |
-| Starting utilization | 52% | 52.1% at the floorplan; stripes 52.5% to 53.5% on the final database, in their band of 49% to 61% | synth-12, final-13 | met |
-| Edges | pixels west; results, AHB, clocks south | no pin off its edge (`scripts/targets.sh`) | final-13 | met |
-| Layers | M1-M7 signal, M8-M9 power | routed on M2 to M7 without a DRC violation (router and sign-off drc), power grid to M9 | signoff-13 | met |
-| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.41% VDD and 1.38% VSS at TT (86.2 mW), 1.71% VDD and 1.67% VSS at SS (83.8 mW), 1.21% and 1.29% at FF (95.9 mW) | signoff-13 | met |
+| Starting utilization | 52% | 52.1% at the floorplan; stripes 52.5% to 53.5% on the final database, in their band of 49% to 61% | synth-12, final-14 | met |
+| Edges | pixels west; results, AHB, clocks south | no pin off its edge (`scripts/targets.sh`) | final-14 | met |
+| Layers | M1-M7 signal, M8-M9 power | routed on M2 to M7 without a DRC violation (router and sign-off drc), power grid to M9 | signoff-14 | met |
+| Static IR drop | 3% at 1.25 x power-virus power (2.4% at 1 x) | at the power-virus load: 1.41% VDD and 1.38% VSS at TT (86.3 mW), 1.71% VDD and 1.67% VSS at SS (83.9 mW), 1.22% and 1.30% at FF (96.0 mW) | signoff-14 | met |
 | Operand latency | within 4 cycles | 3 cycles, RTL assertion | bench | met |
 | NEWS transfer, accumulate add | one cycle | RTL assertions | bench | met |
 | Load of the windows of a pass | 1,280 cycles | 960 (48 windows), 1,280 at 8 rows | bench, rows8 | met |
@@ -74,11 +74,11 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Every open item of the sign-off stands in `signoff/pending` with its figure and cause. The history of earlier open items is in `runs/history.rst`.
 
-- Clock insertion: 357.1 ps at SS against 350 ps on run 13 (370.2 ps on run 12, 357.2 ps on run 10). The latest sinks are loader pair registers behind pair gates already at the largest ICG; a copy of such a gate in the ECO is the next step (`runs/route13.rst`).
-- Clock-pin slew: 68.9 ps at TT against 60 ps on 21 of 24,317 pins on run 13, all on three loader pair clocks whose gates are ICGx5, worse than run 12's 60.1 ps on 1 pin. The same gates and registers stand where they stood in run 12; the cause of the rise was not traced past their routed leaves (`runs/route13.rst`).
+- Clock insertion: 357.4 ps at SS against 350 ps on run 14 (357.1 ps on run 13, 370.2 ps on run 12, 357.2 ps on run 10). The latest sink hangs on a tile net that the ECO's last round routed again after resizing one of its gates, with 0.33 kOhm between its driver and its gates where the first round's route had 0.08 kOhm; no later round times it. Keeping the late-driver resizes to the first round, or a last round that only splits slow tile nets, is the next step and was not run (`runs/route14.rst`).
+- The ECO's gate-copy limit is read at SS (74 ps), while the clock-pin limit is 60 ps at TT, which the flow does not time; at one leaf the TT figure was 0.88 of the SS one, so the SS limit is not a bound at TT (`runs/route14.rst`).
 - `flow/settings.tcl` still sets `clock_bottom_layer` (M4), which no stage reads since the routing stages take `clock_route_bottom_layer` from `flow/route_settings.tcl`; it is left in place because a change to `settings.tcl` redoes every stage.
 - The crossing's residual weaknesses found by review and not removed: an SRAM enable gated by the asynchronous reset assertion (rows X4 and Y1 of `doc/design_review.rst`), the two reset registers that sample an asynchronous assertion, each with a cycle to resolve (X5), and a host reset held at one edge that misses `ahb_hreadyout`, which delays the first access after release by a cycle, or until the access in progress ends if it misses the slave (Z2).
 - The grid before the hot-spot straps has no routed database: its global-route stage stopped with EST-0104 in run 10's time. The global-route change of run 11 removes that cause in the main flow, but the before grid was not routed again. Its drop figures are the estimates of `runs/ir_grid.rst`.
 - The flow's repairs load SS and FF, not TT.
-- Release 1.0 is not made; it waits for a clean `make signoff` from the checkout with the items above closed or their rows standing.
+- Release 1.0 is not made. signoff-14 passed from the checkout, but on a build folder whose stages before the ECO were kept from runs 12 and 13; the release waits for the whole flow and `make signoff` from an empty build folder, with the items above closed or their rows standing.
 - Two mutants survive the bench; `tb/README.rst` gives the reasoning why neither can be seen at the ports.
