@@ -446,3 +446,49 @@ The slave's state and first-cycle flag were changed after freeze to take ``hrese
      - minor
      - Wording: the access ends OKAY only if its acknowledge reaches the hclk side before the core-ready bit falls there. OKAY still means performed.
      - The review's core-reset bench. Not in ``make crossing``.
+
+
+Review of the ECO's clock-gate copies
+-------------------------------------
+
+The ECO's copy of a clock gate whose flip-flops read a slow edge (specification, Clock tree) changed the specification after run 13. It was reviewed by a reviewer who had only the requirements and the changed specification, and who read the ECO's scripts and the RTL for facts. The slew figures of E1 to E4 come from OpenSTA runs on small model nets with the kit's LVT Liberty at SS and TT and the platform's wire RC, not from the design's database. No logic simulation was run; the enable cases were argued from the RTL. None of the four faults was mended before run 14, whose sign-off passes the clock-pin slew check. Identifiers E are this review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The copy limit of 74 ps at SS stands in for the 60 ps clock-pin limit at TT, which holds only while the TT figure is at most 0.78 of the SS one. The platform has one set of RC rules, so a pin whose slew comes mostly from its wire reads about 0.9. Eight flip-flops 50 um down a branch from an ICGx5 read 71.8 ps at SS, so their gate is neither copied nor resized, and 65.3 ps at TT.
+     - moderate
+     - Judge the copy and the resize on a TT figure against 60 ps less a margin, or set the SS limit from the worst wire-bound ratio (about 66 ps before any margin).
+     - Sign-off's clock-pin slew check at TT on the final database (run 14: 56.2 ps). Not checked in the ECO. Listed open.
+   * - E2
+     - The tile split runs before the gate copies and is not run again in that round. Each copy adds a gate's clock input (2.3 fF against 0.5 fF for a flip-flop) to a tile net already judged: a BUFx24 tile of 24 ICGx5 inputs at 56.6 ps rises to 62.1 ps with two copies, and every gate on it is 2.2 ps later. No round checks the tiles after the last round's copies.
+     - minor
+     - Copy the gates before the tile and leaf split, or judge again the tiles whose loads changed.
+     - The skew and insertion of ``scripts/targets.sh`` on the final database. Tile load slew is not a sign-off item. Listed open.
+   * - E3
+     - After a copy the ECO reads the routed parasitics again, which still give the gate's old net all of its pins; OpenSTA warns (STA-1651) and keeps the whole old wire on the gate. The half it keeps reads 95.3 ps instead of 58.1 ps at SS and its clock 13.6 ps late, more than the 8 ps hold uncertainty, and the round's resizes, drive repair and hold repair work from those figures. eco-14 shows it: after the copies its resize list gave the copied gates the slew they had before (90.0 ps against 90.1 ps). The leaf split has the same fault.
+     - moderate
+     - Read the routed parasitics without the nets that the split and the copy changed, so that those nets keep the placement estimate, and stop the stage on STA-1651.
+     - Timing after the round's own extraction and sign-off's slack check (run 14: hold +6.2 ps at FF). Listed open.
+   * - E4
+     - The copy stands at the centre of the far half, but the gate stays at the centre of all its flip-flops, at the edge of the half it keeps, so its farthest flip-flop is as far as before. A gate of 16 flip-flops over 40 um at 123.6 ps at SS keeps a half at 62.8 ps at TT; with the gate moved to the centre of its half, both halves read 42.2 ps. Gates like run 13's (95 ps at SS) pass without the move.
+     - minor
+     - Move the gate to the centre of the flip-flops it keeps, as the tree stage does for each part.
+     - Sign-off's clock-pin slew check at TT. Listed open.
+   * - E5
+     - Looked for: copies that see different enables at one edge. The crossing's gates and the loader's pair gates are enabled from registers alone. Six gates have an asynchronously asserted reset in their enable, and their copies can disagree at the assertion edge, but each of their flip-flops also selects on that reset, so a partly reset group is possible at that edge with one gate too, and the reset is held through the next edge.
+     - none
+     - No change.
+     - Argued from the RTL, not simulated.
+   * - E6
+     - Looked for: copies of gates that drive SRAMs, latches, gates or ports, scan behaviour of a copy, hold between the halves, and the copies' names. Only gates whose every load is a flip-flop clock pin are copied; the copy takes ``scan_en`` as the gate does; the ECO's hold repair runs after the copy (apart from E3); copies are named as the tree stage names its copies.
+     - none
+     - No change.
+     - Sign-off's equivalence, LVS, gate-level simulation and slack checks on run 14.
