@@ -142,4 +142,15 @@ Skew at SS                  62.8 ps             63.1 ps
 Insertion at SS             357.1 ps            357.4 ps
 ==========================  ==================  ==================
 
-Insertion is 0.3 ps later than run 13's and 0.2 ps over run 10's 357.2 ps, which the change was to hold. The cause is the second round's reroute of ``clknet_row1_t0011`` (Clock on the final database). The next step is in the ECO's order of rules: a last round that resizes clock drivers can leave a rerouted tile net that no round times again, so the late-driver resizes belong in the first round only, or a final round must split the tile nets that the resizes left slow without resizing again. Neither was run.
+Insertion is 0.3 ps later than run 13's and 0.2 ps over run 10's 357.2 ps, which the change was to hold. The cause is the second round's reroute of ``clknet_row1_t0011`` (Clock on the final database). The next step is in the ECO's order of rules: a last round that resizes clock drivers can leave a rerouted tile net that no round times again, so the late-driver resizes belong in the first round only, or a final round must split the tile nets that the resizes left slow without resizing again. The first was tried once after the sign-off, below.
+
+A trial: the second round without the late-driver rule
+------------------------------------------------------
+
+The second round ran once more on eco-14's database, in a folder of its own with a copy of the flow whose only difference was ``eco_clock_late_ps`` set to -1 (no late-driver resizes), at 6 threads (50 min, 26.4 GB). It is a trial, not the flow's result, and was not signed off. It split the same 7 nets, copied the same 2 gates, resized no clock driver, added 93 hold cells and rerouted 262 nets::
+
+    after, ss: setup wns 9.6 ps, tns 0.0 ps, hold wns 25.1 ps, tns 0.0 ps
+    after, ff: setup wns 279.9 ps, tns 0.0 ps, hold wns 6.6 ps, tns 0.0 ps
+    max slew violations 0, max capacitance 0
+
+On its extraction ``scripts/targets_clock.tcl`` reads 355.3 ps of insertion at SS (at ``gen_row[1].u_row.gen_pe[5].u_pe.gen_rf[18].value[0]_reg``), 331.9 ps mean and 61.0 ps of skew, and the TT session 56.1 ps of clock-pin slew with no pin over 58 ps. Against run 14's final database that is 2.1 ps less insertion and 2.1 ps less skew, with the same setup and 0.4 ps more hold at FF: the first round's late-driver resizes are enough, and the second round's cost more through the tile nets they reroute than they gain. Keeping the late-driver rule to the first round is the change for the next run; it redoes both ECO rounds.

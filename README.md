@@ -74,7 +74,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 
 Every open item of the sign-off stands in `signoff/pending` with its figure and cause. The history of earlier open items is in `runs/history.rst`.
 
-- Clock insertion: 357.4 ps at SS against 350 ps on run 14 (357.1 ps on run 13, 370.2 ps on run 12, 357.2 ps on run 10). The latest sink hangs on a tile net that the ECO's last round routed again after resizing one of its gates, with 0.33 kOhm between its driver and its gates where the first round's route had 0.08 kOhm; no later round times it. Keeping the late-driver resizes to the first round, or a last round that only splits slow tile nets, is the next step and was not run (`runs/route14.rst`).
+- Clock insertion: 357.4 ps at SS against 350 ps on run 14 (357.1 ps on run 13, 370.2 ps on run 12, 357.2 ps on run 10). The latest sink hangs on a tile net that the ECO's last round routed again after resizing one of its gates, with 0.33 kOhm between its driver and its gates where the first round's route had 0.08 kOhm; no later round times it. A trial of the second round without the late-driver resizes, run after the sign-off and not signed off, read 355.3 ps of insertion, 61.0 ps of skew and hold +6.6 ps at FF; keeping that rule to the first round is the next step (`runs/route14.rst`).
 - The ECO's gate-copy limit is read at SS (74 ps), while the clock-pin limit is 60 ps at TT, which the flow does not time; at one leaf the TT figure was 0.88 of the SS one, so the SS limit is not a bound at TT (`runs/route14.rst`, review row E1 of `doc/design_review.rst`).
 - The review of the ECO's gate copies found three more faults, none mended: a round does not judge its tile nets again after its copies add loads to them (E2), a round times the copied gate's net on its stale routed parasitics until its own extraction (E3, shared with the leaf split), and the gate is not moved to the centre of the half it keeps (E4).
 - `flow/settings.tcl` still sets `clock_bottom_layer` (M4), which no stage reads since the routing stages take `clock_route_bottom_layer` from `flow/route_settings.tcl`; it is left in place because a change to `settings.tcl` redoes every stage.
